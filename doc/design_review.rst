@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed against the requirements and the locked limits before any
+design work, by reviewers who had no part in it. A second reading of the plan
+added the cases C1 to C6. Each finding below was worked through the plan and
+the kit's views, and the specification carries its fix. The test or run named
+in the last column is the one that shows the fault would be caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At p = 15 an extra centre coefficient h[16383] was counted in both
+       halves, an error of α·h[16383] on one sample in 16.
+     - serious
+     - Phase 16 at position n is phase 0 at n + 1, and no coefficient is added
+       at the fold.
+     - model check of the folded FIR against a direct convolution at all 16
+       phases; bench comparison with the model
+   * - R2
+     - Exact ratios of 0.9 and 1.1 quantize to periods whose ratio lies just
+       outside the range, so most frames tripped the check.
+     - serious
+     - Periods averaged with weight 1/16; error only outside 0.895 to 1.105.
+     - workload run (groups at exactly 0.9 and 1.1); model check
+   * - R3
+     - With alternating periods the input time reaches 64.00 bits or more, and a
+       fraction-only quotient wrapped, so P stepped back 64 bits.
+     - serious
+     - Quotient kept to 64.01 bits with a guard bit; input strobe first when
+       both come in one cycle.
+     - workload run (a group with both strobes in one cycle); model check that
+       P never steps back
+   * - R4
+     - After lock no window is written yet, so every start reported underruns,
+       and zero history bits stood for negative full scale.
+     - serious
+     - A filling state that gives silence without error; silence is FIR
+       samples of zero.
+     - fill_late run
+   * - R5
+     - Positions were per tracker while rings are per stream, so a stream
+       enabled late read the wrong bits and its underrun muted its group.
+     - serious
+     - Per-stream write counters set at the stream's start; checks and errors
+       per stream.
+     - fill_late run (late enable, word gap on one stream)
+   * - R6
+     - A reset of one domain alone cleared one side of a toggle crossing, so
+       the core re-enabled, replayed a commit or raised a false interrupt.
+     - serious
+     - Receivers follow their synchronizers during either reset and two cycles
+       after; configuration taken once after both resets; pending commit
+       dropped and reported.
+     - reset_core, reset_apb and coef_access runs
+   * - R7
+     - With a registered reset tree ``s_ready`` stayed high for cycles after
+       ``rst_n`` fell, and an APB write after ``presetn`` was lost.
+     - serious
+     - Handshake outputs gated by a reset synchronizer at their port and the
+       tree's last stage; release latency 2 + D stated.
+     - bench assertions in every reset; access in the first cycle after each
+       reset
+   * - R8
+     - The state macros are undefined at power-up and a reset between the two
+       store cycles tears the state.
+     - serious
+     - Per-stream state-valid flag; zero state when clear.
+     - reset_core run (reset during a store); gate-level runs from random and
+       all-ones starts
+   * - R9
+     - A scan flop's clock-to-output and setup leave about 750 ps a stage, and
+       the planned accumulator stage needed about 870 ps.
+     - serious
+     - Budgets corrected; the accumulator is a 3:2 compression and one 28-bit
+       add; every port registered at its pin.
+     - placed timing at the slow corner with scan flops (runs/)
+   * - R10
+     - An RVT tree with ICGx1 gates from the corner pin gave about 410 ps of
+       insertion, and the SRAM clock lead was not in the skew budget.
+     - serious
+     - LVT clock buffers, ICGx4 or stronger, the SRAM lead inside the 80 ps.
+     - clock tree report at the slow corner (not built yet)
+   * - R11
+     - Via stacks only where straps cross reached few rails, and rails in
+       macro channels were fed by nothing.
+     - serious
+     - A stack wherever an M9 strap crosses a rail of its net; an M9 pair over
+       every channel.
+     - unconnected-supply check in CI; sign-off grid and IR
+   * - R12
+     - Busy cycles over samples counted each first fetch and drain, giving
+       64.035 cycles a sample.
+     - serious
+     - The figure counts each job from its first to its last tap group, plus
+       cycles that a queued job waited.
+     - workload run, ``FIGURE fir_cycles_per_sample``
+   * - R13
+     - 48 terms give 85.3 cycles a sample and fit neither the slices nor the
+       fold, and the cell limit is 100,000, not 50,000.
+     - minor
+     - ``TERMS`` = 64; 50,000 is the estimate and 100,000 the ceiling.
+     - cell count at the first synthesis (runs/)
+   * - C1
+     - A stream enabled at an odd frame has a write counter that is not a
+       multiple of 128, so its words straddle two ring words.
+     - serious
+     - A stream starts at the first ``fs_in`` strobe that gives an even frame
+       count.
+     - fill_late run (enable before an odd frame)
+   * - C2
+     - After ``fs_in`` pauses while words continue, the window lies in
+       overwritten bits for good, and the group stays silent.
+     - serious
+     - An underrun or overrun restarts the stream as after its enable, so it
+       refills and resumes. The error stays reported.
+     - fill_late run (word gap); tracker_errors run (strobe pause)
+   * - C3
+     - A core reset shorter than a ``pclk`` cycle can pass unseen by the APB
+       side, which then waits for an answer for ever.
+     - serious
+     - Each reset must be asserted for at least 40 ns; a core reset seen by
+       the APB side ends a waiting snapshot with ``PSLVERR``.
+     - reset_core run (snapshot pending at the reset)
+   * - C4
+     - Synchronous reset does not reach registers behind a closed clock gate,
+       so old settings survive a reset.
+     - serious
+     - Every clock gate's enable includes its domain's tree reset.
+     - reset_apb and reset_core runs with idle gates before the reset
+   * - C5
+     - Port budgets counted from the clock pin leave out the clock tree, and
+       ``m_valid`` was gated from the far corner.
+     - serious
+     - Port delays count from the mean clock arrival at the registers;
+       ``m_valid`` is gated by a reset synchronizer beside its port.
+     - sign-off timing after clock tree synthesis (not built yet)
+   * - C6
+     - The outcome of an output stall longer than a frame was undefined.
+     - serious
+     - One queued job per stream; a new frame replaces a queued job and sets
+       ``LATE``.
+     - long_stall run

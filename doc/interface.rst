@@ -1,0 +1,410 @@
+Soursop-ASRC interface
+======================
+
+The block ``asrc`` has one core clock (``clk``, 1.0 GHz) and one APB clock
+(``pclk``, 100 MHz, asynchronous to ``clk``). Stream input, frame strobes and
+stream output are synchronous to ``clk``. The APB slave and the interrupt are
+synchronous to ``pclk``. Every input is sampled by a register next to its pin,
+and every output is driven from a register next to its pin, with only the reset
+gate of the handshake outputs after it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk``
+     - in
+     -
+     - core clock, pin at the southwest corner
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``pclk``
+     - in
+     -
+     - APB clock
+   * - ``presetn``
+     - in
+     - async
+     - APB reset, active low
+   * - ``s_valid``
+     - in
+     - clk
+     - input word valid
+   * - ``s_ready``
+     - out
+     - clk
+     - input word accepted when ``s_valid`` and ``s_ready`` are high at an edge
+   * - ``s_data[127:0]``
+     - in
+     - clk
+     - 128 consecutive bits of one stream, bit 0 oldest
+   * - ``s_stream[4:0]``
+     - in
+     - clk
+     - stream index of ``s_data``
+   * - ``fs_in[7:0]``
+     - in
+     - clk
+     - input frame strobe of each group, one-cycle pulse
+   * - ``fs_out[7:0]``
+     - in
+     - clk
+     - output frame strobe of each group, one-cycle pulse
+   * - ``m_valid``
+     - out
+     - clk
+     - output word valid
+   * - ``m_ready``
+     - in
+     - clk
+     - output word taken when ``m_valid`` and ``m_ready`` are high at an edge
+   * - ``m_data[63:0]``
+     - out
+     - clk
+     - 64 output bits of one stream, bit 0 first
+   * - ``m_stream[4:0]``
+     - out
+     - clk
+     - stream index of ``m_data``
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - pclk
+     - APB control
+   * - ``apb_paddr[11:0]``
+     - in
+     - pclk
+     - byte address, bits 1 and 0 ignored
+   * - ``apb_pwdata[31:0]``
+     - in
+     - pclk
+     - write data
+   * - ``apb_prdata[31:0]``
+     - out
+     - pclk
+     - read data
+   * - ``apb_pready``
+     - out
+     - pclk
+     - transfer complete
+   * - ``apb_pslverr``
+     - out
+     - pclk
+     - transfer error, valid with ``apb_pready``
+   * - ``irq``
+     - out
+     - pclk
+     - interrupt, level, active high
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - in
+     -
+     - scan test mode, 0 in functional mode
+   * - ``scan_in[15:0]``
+     - in
+     -
+     - scan chain inputs (chains 0 to 14 on ``clk``, chain 15 on ``pclk``)
+   * - ``scan_out[15:0]``
+     - out
+     -
+     - scan chain outputs, 0 in the RTL
+
+Stream ``s`` belongs to group ``s/4``. Each group has its own pair of strobes
+and its own ratio tracker. A strobe marks the first cycle of a frame of 64
+stream bits (``fs_in``) or of 64 output bits (``fs_out``).
+
+Timing at the ports
+-------------------
+
+Port delays count from the mean arrival of ``clk`` at the block's registers,
+so the chip's clock tree must be balanced to that arrival. The budgets are the
+specification's (SS, 0.63 V, 100 C, 5% OCV).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay (min, max)
+     - output delay (min, max)
+   * - ``s_*``
+     - 0, 450 ps
+     - 0, 400 ps
+   * - ``fs_*``
+     - 0, 500 ps
+     -
+   * - ``m_*``
+     - 0, 450 ps
+     - 0, 400 ps
+   * - ``apb_*``, ``irq``
+     - 0, 4.5 ns (``pclk``)
+     - 0, 4.5 ns (``pclk``)
+   * - ``scan_*``
+     - 0, 4.5 ns (``shift`` mode)
+     - 0, 4.5 ns (``shift`` mode)
+
+``rst_n`` and ``presetn`` are asynchronous. Each must stay asserted for at
+least 40 ns (four ``pclk`` cycles), which covers the reset release depth of
+either domain and lets each domain see the other's reset. A shorter pulse is
+not supported.
+
+Stream input
+------------
+
+A word is accepted at every edge at which ``s_valid`` and ``s_ready`` are high.
+``s_ready`` is low while the core is in reset and for one cycle whenever the
+input holding register cannot be written to the ring in that cycle. The source
+must not change ``s_data`` or ``s_stream`` while ``s_valid`` is high and
+``s_ready`` low.
+
+A word for a stream that is disabled, or that is waiting for its start strobe,
+is accepted and discarded. Once a stream has started, the first word accepted
+after its start strobe holds its bits ``64k`` to ``64k+127``, where ``k`` is the
+group's input frame count at that strobe, and each further word the next 128
+bits. The source must not deliver a stream's bits more than 128 bits ahead of
+that stream's ``fs_in`` strobes.
+
+Stream output
+-------------
+
+Every enabled stream gives one output word for each ``fs_out`` strobe of its
+group. Words leave in the order in which their jobs were queued. ``m_valid``
+stays high, with ``m_data`` and ``m_stream`` stable, until the word is taken.
+The output FIFO holds four words. While it is full the engine starts no job,
+and jobs wait in the queue. A stream has at most one queued job. If a stream's
+job is still queued when its group's next ``fs_out`` strobe arrives, that job
+is replaced by the new frame's job, the stream's ``LATE`` bit is set and the
+word of the older frame is never produced. An output stall of up to four words
+plus one frame is therefore absorbed without loss, and after a longer stall each
+stream resumes with the newest frame.
+
+Register map
+------------
+
+All registers are 32 bits wide. Unlisted bits read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 12 52
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x41535243
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``ENGINE_EN``
+   * - 0x008
+     - ``STREAM_EN``
+     - RW
+     - 0
+     - [31:0] stream enables
+   * - 0x00C
+     - ``LAG``
+     - RW
+     - 1152
+     - [11:0] window lag in input bits
+   * - 0x010
+     - ``TIMEOUT``
+     - RW
+     - 0x8000
+     - [15:0] strobe time-out in ``clk`` cycles
+   * - 0x014
+     - ``IRQ_EN``
+     - RW
+     - 0
+     - [0] ``LATE``, [1] ``XRUN``, [2] ``OVERLOAD``, [3] ``TRACKER``,
+       [4] ``COMMIT_DROP``
+   * - 0x018
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``CORE_READY``, [1] ``STOPPED``, [2] ``COMMIT_BUSY``,
+       [15:8] ``LOCKED``
+   * - 0x020
+     - ``LATE``
+     - W1C
+     - 0
+     - [31:0] a job was replaced before it started
+   * - 0x024
+     - ``XRUN``
+     - W1C
+     - 0
+     - [31:0] window outside the written part of the ring
+   * - 0x028
+     - ``OVERLOAD``
+     - W1C
+     - 0
+     - [31:0] remodulator reset after overload
+   * - 0x02C
+     - ``TRK_ERR``
+     - W1C
+     - 0
+     - [7:0] tracker time-out or ratio out of range, [8] ``COMMIT_DROP``
+   * - 0x040
+     - ``COEF_ADDR``
+     - RW
+     - 0
+     - [9:0] coefficient word, [9:8] macro, [7:0] macro address
+   * - 0x060 to 0x07C
+     - ``COEF_DATA0`` to ``COEF_DATA7``
+     - RW
+     - 0
+     - staging word bits [32i+31:32i]; a write to ``COEF_DATA7`` commits
+   * - 0x080 to 0x09C
+     - ``COEF_READ0`` to ``COEF_READ7``
+     - RO
+     -
+     - bits [32i+31:32i] of the macro word at ``COEF_ADDR``
+   * - 0x100 + 8g
+     - ``TRK_IN`` g
+     - RO
+     -
+     - [19:0] averaged ``fs_in`` period of tracker g, 1/16 cycle
+   * - 0x104 + 8g
+     - ``TRK_OUT`` g
+     - RO
+     -
+     - [19:0] averaged ``fs_out`` period of tracker g, 1/16 cycle
+   * - 0x180
+     - ``PERF_CYCLES``
+     - RO
+     -
+     - engine cycles, as defined for ``fir_cycles_per_sample``
+   * - 0x184
+     - ``PERF_SAMPLES``
+     - RO
+     -
+     - FIR samples produced
+
+``CTRL``, ``STREAM_EN``, ``LAG`` and ``TIMEOUT`` form the configuration. The core
+takes a new copy of the whole configuration within 8 ``clk`` cycles after each
+write to any of them completes. A stream starts when its enable and
+``ENGINE_EN`` are both seen set by the core.
+
+``STATUS.CORE_READY`` is 1 when the APB side sees the core out of reset.
+``STATUS.STOPPED`` is 1 when the core has ``ENGINE_EN`` clear and its FIR and
+back end are idle. ``STATUS.LOCKED`` shows each tracker's lock. These bits pass
+through two-stage synchronizers and lag the core by up to three ``pclk`` cycles.
+
+``PERF_CYCLES`` counts every ``clk`` cycle in which the FIR issues a tap group,
+plus every cycle in which it issues none while a job is queued. ``PERF_SAMPLES``
+adds 8 for each job. Both clear when ``ENGINE_EN`` is set.
+
+Wait states and errors
+----------------------
+
+Accesses to APB-side registers complete with ``apb_pready`` high in the first
+access cycle. The registers marked below reach the core and insert wait states
+until the core answers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - outcome
+   * - read ``TRK_IN``, ``TRK_OUT``, ``PERF_*``
+     - waits for a snapshot from the core; ``PSLVERR`` if the core is in reset
+   * - read ``COEF_READ*``
+     - waits for a macro read; ``PSLVERR`` unless ``STOPPED`` and ``CORE_READY``
+   * - write ``COEF_DATA0`` to ``COEF_DATA6``, ``COEF_ADDR``
+     - waits while a commit is in flight, then completes
+   * - write ``COEF_DATA7``
+     - ``PSLVERR`` unless ``STOPPED`` and ``CORE_READY``, otherwise waits
+       while a commit is in flight, then commits and increments ``COEF_ADDR``
+   * - any access to an unlisted offset
+     - ``PSLVERR``, read data 0
+   * - write to an RO register
+     - ``PSLVERR``, no effect
+
+``PSLVERR`` is given with ``apb_pready`` high in the same cycle.
+
+Coefficient loading
+-------------------
+
+A coefficient word is 256 bits, 16 lanes of 16 bits, lane ``j`` in bits
+``[16j+15:16j]``. Lane ``j`` of word ``COEF_ADDR`` holds coefficient
+``h[16k+p]``, where ``COEF_ADDR[9:8] = 2(p mod 2) + k[4]``,
+``COEF_ADDR[7:0] = {p[3:1], k[9:5]}`` and ``j = k[3:0]``, for tap ``k`` from 0 to
+1,023 and phase ``p`` from 0 to 15. The driver writes ``COEF_ADDR`` once and then
+eight ``COEF_DATA`` registers per word, in increasing order, for every word
+from 0 to 1,023. The commit writes the macro within 8 ``clk`` cycles.
+
+Outcome where requests meet
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - ring write and FIR read of one macro in one cycle
+     - the read goes first; the write waits in the holding register and
+       ``s_ready`` is low for that cycle. A job's window never contains the word
+       being written, because each job is checked against the write counter
+       when it is queued.
+   * - ``fs_in`` and ``fs_out`` of one group in one cycle
+     - the input strobe is counted first, so the fraction is 0 and the frame
+       count already includes the new frame
+   * - new frame for a stream whose job is still queued
+     - the queued job takes the new frame's position, ``LATE`` is set
+   * - two trackers finishing in one cycle
+     - the lower group is queued first
+   * - coefficient commit while the engine runs
+     - refused with ``PSLVERR``; the core also drops a commit that arrives
+       while it is not stopped, and sets ``COMMIT_DROP``
+   * - coefficient commit when ``rst_n`` is asserted
+     - the waiting transfer ends with ``PSLVERR``, the commit is dropped,
+       ``COMMIT_DROP`` is set, and it is never replayed
+   * - coefficient commit when ``presetn`` is asserted
+     - the commit is dropped with every APB register, and the core does not
+       replay it
+   * - APB access in the first cycle after ``presetn`` is released
+     - ``apb_pready`` stays low until the APB reset tree has released
+       (2 + D ``pclk`` cycles, D = 2), then the access completes normally
+   * - APB access in the first cycle after ``rst_n`` is released
+     - APB-side registers answer at once; core accesses return ``PSLVERR``
+       until ``CORE_READY`` reads 1
+   * - stream word in the first cycle after ``rst_n`` is released
+     - ``s_ready`` stays low for 2 + D ``clk`` cycles (D = 2), then words are
+       accepted
+   * - output word when ``rst_n`` is asserted
+     - ``m_valid`` falls in the same cycle, without a clock edge, and the
+       words in the FIFO are lost
+
+Resets
+------
+
+``rst_n`` resets the core alone. While it is asserted ``s_ready`` and
+``m_valid`` are low, every job, queued word and tracker state is lost, and every
+stream's state-valid flag is cleared. APB registers keep their values, and
+``STATUS.CORE_READY`` reads 0. When both resets are released, the core takes
+the configuration once and starts as after an enable.
+
+``presetn`` resets the APB side alone. While it is asserted ``apb_pready`` is
+low, and the core treats the configuration as at its reset values, so the
+engine stops after its current job, trackers are reset and no new job is
+queued. Words already in the FIFO still leave. After release every APB
+register holds its reset value.
+
+No crossing produces a false event when either side is reset: each receiver
+ignores its crossing while either reset is seen and for two cycles after.

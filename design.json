@@ -30,27 +30,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "asrc_tb",
-    "files": ["tb/asrc_tb.sv"],
+    "files": [
+      "tb/asrc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=fill_late",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=coef_access",
+      "+test=backpressure",
+      "+test=tracker_errors",
+      "+test=overload",
+      "+test=long_stall"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/asrc_model.py",
-  "macros": ["fakeram7_256x256", "fakeram_256x128", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/synth/config.mk", "sdc": ["constraints/asrc_func.sdc"]},
-  "goal": {"figure": "bench_fir_cycles_per_sample", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "Design & Simulation of 128x Interpolator Filter",
-    "A Novel Multi-Stage Interpolation Filter Design Technique for High-Resolution Sigma-Delta DAC"
-  ]}
+  "flow": {
+    "config": "flow/synth/config.mk",
+    "sdc": [
+      "constraints/asrc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fir_cycles_per_sample",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Design & Simulation of 128x Interpolator Filter",
+      "A Novel Multi-Stage Interpolation Filter Design Technique for High-Resolution Sigma-Delta DAC"
+    ]
+  }
 }

@@ -373,8 +373,10 @@ Outcome where requests meet
      - refused with ``PSLVERR``; the core also drops a commit that arrives
        while it is not stopped, and sets ``COMMIT_DROP``
    * - coefficient commit when ``rst_n`` is asserted
-     - the waiting transfer ends with ``PSLVERR``, the commit is dropped,
-       ``COMMIT_DROP`` is set, and it is never replayed
+     - the waiting transfer ends with ``PSLVERR``, ``COMMIT_DROP`` is set, and
+       the commit is never replayed. A commit whose ``COEF_DATA7`` write began
+       less than about 5 ns before ``rst_n`` fell may already be in the macro,
+       so the driver writes the word again in either case.
    * - coefficient commit when ``presetn`` is asserted
      - the commit is dropped with every APB register, and the core does not
        replay it

@@ -184,7 +184,8 @@ computes, with ``d = t − t_k``,
 that range the tracker reports ``TRK_ERR`` and unlocks. Because the averaged
 periods of a legal ratio of exactly 0.9 or 1.1 differ from it by far less than
 0.5%, a legal ratio never trips the check. A period counter that reaches
-``TIMEOUT`` also reports ``TRK_ERR`` and unlocks, once per loss. Unlocking clears
+``TIMEOUT`` also reports ``TRK_ERR`` and unlocks, once per gap between strobes,
+whether the tracker was locked or not. Unlocking clears
 ``n_in``, ``n_out`` and both averages. ``k`` keeps counting.
 
 The two divisions of all eight trackers share one restoring divider of 24
@@ -282,9 +283,12 @@ Each stage has about 750 ps for logic and wire at the slow corner. The slices
 sit in the channel between their own pair of macros, so only the 33 window bits
 reach them and about 80 bits of sums leave each channel.
 
-The prototype is a Kaiser-windowed sinc at the 16-phase rate with its cut-off
-at 40/3,072 of the input bit rate and β = 8, scaled so that each phase sums to
-2^20 and rounded. A full-scale input therefore gives samples of ±2^20.
+The prototype is a Kaiser-windowed sinc at the 16-phase rate, centred at
+m = 16,383.5, with its cut-off at 40/3,072 of the input bit rate and β = 8. Each
+phase is scaled to sum to 2^20 and rounded, and the rounding residue is moved to
+the taps nearest a half step, mirrored, so every phase sums to exactly 2^20. A
+full-scale input therefore gives samples of ±2^20. The largest coefficient is
+27,307.
 
 Back end
 --------
@@ -294,7 +298,8 @@ stream's state from both state macros in two cycles, runs 64 cycles, stores the
 state in two cycles and hands a 64-bit word to the output FIFO. Its clock gate is
 open only while it works. Each stream has a state-valid flag, cleared by
 ``rst_n``, while the stream or the engine is disabled, and by an overload reset,
-and set when a store completes. A job whose flag is clear starts from zero
+and set when a store completes, except the store of a job in which an overload
+reset took place. A job whose flag is clear starts from zero
 state. The state macros are undefined at power-up, and a reset between the two
 store cycles can tear a stored state, so the flag alone decides.
 
@@ -337,8 +342,8 @@ otherwise. With the input ``z[n]``:
 where every right-hand side uses the values before the cycle. Full scale is
 2^20. The loop was designed as a Butterworth noise-transfer function with all
 zeros at DC and an out-of-band gain of 1.5, scaled by powers of two so that
-every integrator stays below a quarter of its range up to an input of 0.55 of
-full scale. Each integrator computes both sums ahead, and the quantizer bit
+no integrator clips up to an input of 0.55 of full scale, where the largest
+reaches 0.44 of its range. Each integrator computes both sums ahead, and the quantizer bit
 only selects one of them, so the loop path is one register bit with a fanout of
 120, a 2:1 select and the clip.
 

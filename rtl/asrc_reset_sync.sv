@@ -18,7 +18,7 @@ module asrc_reset_sync (
     end
   end
 
-  // scan bypass so the reset pin controls every reset during test
+  // scan bypass
   assign rst_n_sync = scan_mode ? arst_n : sync;
 
 endmodule

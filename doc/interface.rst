@@ -306,8 +306,12 @@ back end are idle. ``STATUS.LOCKED`` shows each tracker's lock. These bits pass
 through two-stage synchronizers and lag the core by up to three ``pclk`` cycles.
 
 ``PERF_CYCLES`` counts every ``clk`` cycle in which the FIR issues a tap group,
-plus every cycle in which it issues none while a job is queued. ``PERF_SAMPLES``
-adds 8 for each job. Both clear when ``ENGINE_EN`` is set.
+plus every cycle in which no job is in progress and a queued job is held back
+because the output FIFO has no free place for it. The seven cycles in which an
+idle engine starts a job are not counted. ``PERF_SAMPLES`` adds 8 when a job is
+taken. Both counters lag the engine by one cycle and clear two cycles after the
+core sees ``ENGINE_EN`` set. The figure ``fir_cycles_per_sample`` is
+``PERF_CYCLES / PERF_SAMPLES``, read after the last job.
 
 Wait states and errors
 ----------------------

@@ -218,9 +218,11 @@ scale).
 
 The queue holds at most one job per stream, in order of queuing. A new job for
 a stream whose job is still queued replaces that job's frame and sets ``LATE``.
-The FIR takes the oldest job when its last job's final tap group is issued, so
-jobs follow each other with no idle cycle, provided that fewer words are in
-flight than the output FIFO has free places. ``ENGINE_EN`` clear empties the
+The FIR takes the oldest job six cycles before its current job's last tap group,
+so that the new job's first ring words are fetched in time and its first tap
+group follows with no idle cycle, provided that fewer words are in flight than
+the output FIFO has free places. A frame result that arrives within those six
+cycles queues a new job rather than replacing the one taken. ``ENGINE_EN`` clear empties the
 queue. A job of a stream that was disabled while queued is skipped.
 
 FIR
@@ -272,12 +274,12 @@ sum of 2,048 terms of 16 bits can overflow them.
        16 terms to 4
    * - F3
      - each slice compresses to a sum and carry pair; pairs of slices are
-       combined into the even and odd sums
+       combined into the even and odd sums, swapped into phase order
    * - F4
-     - phase swap, 3:2 compression with each accumulator, one 28-bit add
+     - 3:2 compression with each accumulator, one 28-bit add
    * - I0 to I3
-     - after cycle 63, the difference, the product with α, the rounding add and
-       the clip
+     - after cycle 63, the difference, the product with α reduced with the
+       rounding row, the carry-propagate add, and the clip
 
 Each stage has about 750 ps for logic and wire at the slow corner. The slices
 sit in the channel between their own pair of macros, so only the 33 window bits

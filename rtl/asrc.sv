@@ -288,12 +288,18 @@ module asrc (
   );
 
   for (genvar m = 0; m < 4; m++) begin : g_coef
+    logic [7:0] read_addr;
+    logic       access_en;
+
+    assign read_addr = (m < 2) ? coef_addr_even : coef_addr_odd;
+    assign access_en = coef_access_en && (coef_access_addr[9:8] == m);
+
     asrc_coef_ram u_coef (
       .clk          (clk),
       .scan_en      (scan_en),
       .read_en      (coef_read_en),
-      .read_addr    ((m < 2) ? coef_addr_even : coef_addr_odd),
-      .access_en    (coef_access_en && (coef_access_addr[9:8] == m)),
+      .read_addr    (read_addr),
+      .access_en    (access_en),
       .access_write (coef_access_write),
       .access_addr  (coef_access_addr[7:0]),
       .access_wdata (coef_access_wdata),

@@ -1,0 +1,25 @@
+module asrc_ring_ram (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  logic macro_ce;
+
+  // chip enable held off during scan shift
+  assign macro_ce = ce && !scan_en;
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

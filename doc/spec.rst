@@ -185,7 +185,9 @@ that range the tracker reports ``TRK_ERR`` and unlocks. Because the averaged
 periods of a legal ratio of exactly 0.9 or 1.1 differ from it by far less than
 0.5%, a legal ratio never trips the check. A period counter that reaches
 ``TIMEOUT`` also reports ``TRK_ERR`` and unlocks, once per gap between strobes,
-whether the tracker was locked or not. Unlocking clears
+whether the tracker was locked or not. The counters start at 0 when the tracker
+starts, so a period of exactly ``TIMEOUT`` cycles is still legal. A range error
+is known only when the divisions end, but it acts as an unlock at the strobe. Unlocking clears
 ``n_in``, ``n_out`` and both averages. ``k`` keeps counting.
 
 The two divisions of all eight trackers share one restoring divider of 24
@@ -568,3 +570,51 @@ on both sides are fed. The static drop must stay within 2.5% of the supply on
 each rail, with 5 mW for each coefficient macro, 3 mW for each ring macro and
 2 mW for each state macro (36 mW in all) and the logic's own power from the
 workload.
+
+State word layout
+-----------------
+
+Stream ``s`` keeps its state in words ``2s`` and ``2s+1`` of the state macros.
+Word ``2s`` holds the half-band and comb state and is read in the first load
+cycle, so the half-band can start while word ``2s+1``, the remodulator state,
+is still being read. The store writes the two words in the same order. Signed
+values are stored in two's complement, unlisted bits are written as 0 and
+ignored on load, and word ``2s+1`` of macro 1 is not used. The half-band
+history ``u[m−1]`` to ``u[m−5]`` holds the last five FIR samples of the
+previous job, newest first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - word
+     - bits
+     - contents
+   * - 0
+     - ``2s``
+     - [23:0] to [119:96]
+     - half-band history ``u[m−1]`` to ``u[m−5]``, 24 bits each
+   * - 0
+     - ``2s``
+     - [151:120]
+     - comb delay ``v[j−1]``, sign-extended to 32 bits
+   * - 0
+     - ``2s``
+     - [183:152]
+     - comb delay ``d1'``
+   * - 0
+     - ``2s``
+     - [215:184]
+     - comb delay ``d2'``
+   * - 1
+     - ``2s``
+     - [31:0], [63:32], [95:64]
+     - comb integrators ``I1``, ``I2``, ``I3``
+   * - 0
+     - ``2s+1``
+     - [23:0] to [119:96]
+     - remodulator integrators ``x1`` to ``x5``, 24 bits each
+   * - 0
+     - ``2s+1``
+     - [125:120]
+     - clipped-cycle count (0 to 31)

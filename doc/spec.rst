@@ -299,7 +299,8 @@ Back end
 
 The back end serves one job at a time while the FIR runs the next. It loads the
 stream's state from both state macros in two cycles, runs 64 cycles, stores the
-state in two cycles and hands a 64-bit word to the output FIFO. Its clock gate is
+state in two cycles and hands a 64-bit word to the output FIFO, 79 cycles of
+each job's 512 in all. Its clock gate is
 open only while it works. Each stream has a state-valid flag, cleared by
 ``rst_n``, while the stream or the engine is disabled, and by an overload reset,
 and set when a store completes, except the store of a job in which an overload
@@ -375,10 +376,10 @@ Per-stream state
    * - remodulator integrators ``x1`` to ``x5``
      - 5 × 24
    * - clipped-cycle count
-     - 6
+     - 5, kept in a 6-bit field
 
-Each stream uses words ``2s`` and ``2s+1`` of both state macros. The word layout
-is given in the back end's RTL.
+Each stream uses words ``2s`` and ``2s+1`` of the state macros, laid out as in
+the table under "State word layout".
 
 Clocks and resets
 -----------------

@@ -1,0 +1,254 @@
+Soursop-ASRC verification
+=========================
+
+The block is verified by one self-checking testbench, ``tb/asrc_tb.sv`` (top
+``asrc_tb``), written from the specification and the interface document. It
+plays the case files that ``model/gen_cases.py`` writes to ``tests/cases/`` and
+compares every output word with the bit-exact model. Each run is selected with
+``+test=NAME`` and reads ``tests/cases/NAME/``. The bench is built with
+``verilator --binary --timing`` and runs from the project root. It writes no
+files and ends with ``BENCH PASS``. A failure prints ``BENCH FAIL`` with the
+reason and then raises ``$error``, which stops Verilator at once.
+
+Clocks and stimulus
+-------------------
+
+``clk`` runs at ``+period_ns`` (1.0 ns if absent) and ``pclk`` at 10 ns. The
+first ``pclk`` edge comes 0.37 ``clk`` periods after a ``clk`` edge, so the
+edges of the two clocks never coincide. At 1.0 ns this puts a ``pclk`` edge
+0.37 ns after ``clk`` cycles 9, 19, 29 and so on, counted from cycle 0 of the
+run.
+
+Stream, strobe, ``m_ready`` and APB inputs change at the falling edge of their
+clock, half a period before the dut samples them. Cycle 0 is the first ``clk``
+edge after the preamble. A strobe or word of cycle ``c`` is driven from the
+falling edge after edge ``c`` and is first sampled at edge ``c + 1``. A word is
+held until ``s_ready`` takes it.
+
+.. list-table:: Control records
+   :header-rows: 1
+   :widths: 20 80
+
+   * - op
+     - execution
+   * - 01, 09
+     - The transfer is started at the first ``pclk`` edge at or after the
+       record's cycle, once earlier transfers have ended. ``apb_psel`` rises at
+       the next falling edge. A read that ends without ``PSLVERR`` must return
+       the record's data.
+   * - 02 to 05
+     - The reset pin changes 0.3 ``clk`` periods after edge ``c``, between two
+       edges. A pulse shorter than 40 ns fails the run as a case error.
+   * - 06, 07, 08
+     - ``m_ready`` is held low, held high or driven from bit 0 of a 16-bit
+       LFSR (seed ``+seed``, default 1) from cycle ``c`` on.
+
+Preamble
+--------
+
+Every run starts with the same sequence, before cycle 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - step
+     - checks
+   * - both resets for 100 ns
+     - ``s_ready``, ``m_valid`` and ``apb_pready`` low
+   * - ``presetn`` released, ``rst_n`` held
+     - a read of ``ID`` set up in the first ``pclk`` cycle completes only after
+       2 + D edges, with the right value. ``STATUS.CORE_READY`` reads 0, and
+       reads of ``PERF_SAMPLES``, ``TRK_IN0`` and ``COEF_READ0`` end with
+       ``PSLVERR``.
+   * - ``rst_n`` released
+     - a word offered in the first cycle is taken only after ``s_ready`` rises.
+       A read of ``PERF_SAMPLES`` in the first ``pclk`` cycle ends with
+       ``PSLVERR``, and after ``CORE_READY`` reads 1 it completes without.
+       ``STATUS`` settles to 0x3.
+   * - register check
+     - reset values of every read-write and status register, ``PSLVERR`` on
+       reads and writes at nine unlisted offsets with read data 0,
+       ``PSLVERR`` without effect on writes to eight read-only registers,
+       address bits 1 and 0 ignored, unlisted bits of ``IRQ_EN`` and
+       ``COEF_ADDR`` read 0, writing ones to clear status registers that hold
+       none, ``irq`` low with ``IRQ_EN`` set
+   * - coefficient load
+     - ``COEF_ADDR`` = 0 and the 8,192 values of ``tests/cases/coef.hex``.
+       ``COEF_ADDR`` reads 1 after the first commit and 0 after the last, and
+       ``COEF_DATA7`` holds the last value written. Words 0, 341, 682 and
+       1,023, one in each macro, are read back through ``COEF_READ0`` to
+       ``COEF_READ7``.
+
+The preamble leaves every register at its reset value except the coefficient
+staging registers, which hold the last word.
+
+Checks in every run
+-------------------
+
+The finding column names the design review finding that a check covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - check
+     - interface section
+     - finding
+   * - ``s_ready`` and ``m_valid`` low at every ``clk`` edge while ``rst_n``
+       is asserted and for 2 + D edges after release, and 0.3 periods after
+       ``rst_n`` falls
+     - Resets, Outcome where requests meet
+     - R7
+   * - ``apb_pready`` low at every ``pclk`` edge while ``presetn`` is asserted
+       and for 2 + D edges after release, and 3 ns after ``presetn`` falls
+     - Resets, Outcome where requests meet
+     - R7
+   * - ``m_valid``, ``m_data`` and ``m_stream`` held while ``m_ready`` is low,
+       unless ``rst_n`` falls
+     - Stream output
+     -
+   * - every output word equals the next word of its stream in
+       ``expect.hex``, no word beyond the list, every list consumed
+     - Stream output
+     - R1, R3
+   * - ``PSLVERR`` on every access as in the table below, read data 0 on an
+       unlisted offset
+     - Wait states and errors
+     -
+   * - no wait state on registers of the APB side, nor on ``COEF_DATA0`` to
+       ``COEF_DATA6`` and ``COEF_ADDR`` writes more than 500 ns after a commit
+     - Wait states and errors
+     -
+   * - every read of a read-write register equals the last value written,
+       masked, and the reset value after ``presetn``. ``COEF_ADDR`` steps with
+       each accepted commit. ``ID`` reads 0x41535243. ``STATUS.CORE_READY``
+       follows ``rst_n``, and ``STOPPED`` is 0 while ``ENGINE_EN`` is set.
+     - Register map
+     -
+   * - ``irq`` low while ``IRQ_EN`` is 0. At each rise of ``irq`` the four
+       status registers are read and an enabled bit must be set.
+     - Register map
+     -
+   * - at the end, ``LATE``, ``XRUN``, ``OVERLOAD`` and ``TRK_ERR`` equal
+       ``status.hex``, and no bit seen set during the run has gone without a
+       clear or ``presetn``
+     - Register map
+     -
+   * - at the end, ``irq`` against the status for each ``IRQ_EN`` bit alone.
+       Writing 0 to a status register keeps it, writing its lowest set bit
+       clears that bit alone, and writing ones clears it.
+     - Register map
+     -
+
+``PSLVERR`` is expected as follows, with the state taken when the transfer is
+set up. Core accesses are reads of ``TRK_IN``, ``TRK_OUT`` and ``PERF_*``.
+Coefficient accesses are reads of ``COEF_READ*`` and writes of ``COEF_DATA7``.
+Where neither outcome is sure the bench accepts both and compares no data, so
+a case should keep its APB records out of these windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - state
+     - outcome
+     - window
+   * - unlisted offset, or write to a read-only register
+     - ``PSLVERR``
+     - always
+   * - core or coefficient access, core in reset
+     - ``PSLVERR``
+     - ``rst_n`` low for 40 ns, or released less than 2 + D ``clk`` cycles
+       before the setup
+   * - core access, core up
+     - no error
+     - 200 ns after both resets are released, or after ``STATUS.CORE_READY``
+       has read 1
+   * - coefficient access, core up, engine running
+     - ``PSLVERR``
+     - ``CTRL.ENGINE_EN`` written 1 at least 100 ns before
+   * - coefficient access, core up, engine stopped
+     - no error
+     - ``STATUS.STOPPED`` has read 1 with ``ENGINE_EN`` clear, or
+       ``ENGINE_EN`` clear for 4,000 cycles with ``m_ready`` not held low in
+       that time
+   * - core or coefficient access still waiting 40 ns after ``rst_n`` falls
+     - ``PSLVERR``
+     - always (C3)
+   * - any access during which ``presetn`` falls
+     - either
+     -
+
+Runs
+----
+
+Each run is listed in ``design.json`` by its plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - plusargs
+     - scenario and run checks
+     - covers
+   * - ``+test=workload``
+     - 32 streams in 8 groups at ratios 1.1, 0.9, 1.0 with both strobes in one
+       cycle, 1.0, 0.95, 1.05, 1.02 and 0.98, LAG 384. Every word checked, no
+       status bit set, ``STATUS.LOCKED`` = 0xff at the end,
+       ``PERF_SAMPLES`` = 8 per expected word, and the figure printed.
+     - R1, R2, R3, R12
+   * - ``+test=fill_late``
+     - two groups with short frames, stream 3 enabled about 8 frames late, four
+       words of stream 5 missing. ``XRUN`` is set for stream 5 alone. With
+       ``IRQ_EN`` all set, an error while filling would raise ``irq`` and leave
+       a status bit that the model does not expect.
+     - R4, R5, C1, C2
+   * - ``+test=reset_core``
+     - ``rst_n`` alone in mid-traffic after odd and even numbers of
+       configuration writes, one pulse during a back-end state store, an APB
+       access in the first ``pclk`` cycle after release
+     - R6, R7, R8, C3, C4
+   * - ``+test=reset_apb``
+     - ``presetn`` alone in mid-traffic, reprogramming after release, an APB
+       access in the first cycle after release
+     - R6, R7, C4
+   * - ``+test=coef_access``
+     - readback, the ``PSLVERR`` cases, a commit during ``rst_n``
+       (``COMMIT_DROP``), a commit while running
+     - R6, Wait states and errors
+   * - ``+test=backpressure``
+     - random ``m_ready``, delayed words, one group's ratio changed from 1.0
+       to 1.05 in mid-run
+     - Stream input, Stream output
+   * - ``+test=tracker_errors``
+     - ``fs_in`` missing for one group (time-out, unlock, silence, relock), a
+       ratio of 1.2 on another, ``irq`` with ``IRQ_EN``
+     - R2, C2, Ratio tracking
+   * - ``+test=overload``
+     - one stream at about 0.9 of full scale overloads the remodulator
+     - R8, Back end
+   * - ``+test=long_stall``
+     - ``m_ready`` low for about three frames. A stream may skip forward in its
+       list by up to 8 words in all, after the stall has begun, and must then
+       match again. Every stream that skipped must have its ``LATE`` bit set.
+     - C6, Stream output
+
+The run ends when every strobe, word and control record has been played and
+every expected word has arrived, and 1,000 quiet cycles have passed. The status
+registers are read right after, so a case whose trackers can time out after
+its last strobe must include that in ``status.hex``. A run that has not drained
+100,000 cycles after its last record fails, as does a transfer that waits more
+than 1,000 ``pclk`` cycles for ``apb_pready``, or a preamble longer than 1 ms.
+
+Throughput figure
+-----------------
+
+The workload run reads ``PERF_CYCLES`` and ``PERF_SAMPLES`` over APB after the
+last output word and prints ``FIGURE fir_cycles_per_sample`` as their ratio to
+three decimals. ``PERF_CYCLES`` counts every ``clk`` cycle in which the FIR
+issues a tap group, plus every cycle in which it issues none while a job is
+queued, and ``PERF_SAMPLES`` adds 8 for each job. Both clear when
+``ENGINE_EN`` is set, which happens once in the workload, so the figure covers
+the whole run. Idle cycles with no job queued and the final pipeline drain are
+not counted. The planned value is 64.000 and the goal allows at most 64.0.

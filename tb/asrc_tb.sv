@@ -460,6 +460,9 @@ module asrc_tb;
       if ($realtime - core_fall_time >= MIN_RESET_WIDTH) expected = EXPECT_ERROR;
       else if (expected == EXPECT_OK) expected = EXPECT_EITHER;
     end
+    // a staging write held behind a commit ends with PSLVERR once the core reset is seen
+    if (kind == KIND_COEF_WRITE && core_fall_time > commit_time && setup_time - commit_time < COMMIT_SETTLE)
+      expected = EXPECT_EITHER;
 
     // outcome
     if (expected == EXPECT_OK && error) fail($sformatf("PSLVERR on %s", what));
@@ -941,12 +944,61 @@ module asrc_tb;
     next_valid = 1'b0;
   endtask
 
+  // the first word is offered by a process of its own, because a fork-join in the preamble does not
+  // compile once verilator splits long functions
+  bit first_word_request = 1'b0;
+
+  always begin
+    wait (first_word_request);
+    offer_first_word();
+    first_word_request = 1'b0;
+  end
+
+  task automatic wait_core_ready();
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, value);
+      polls++;
+      if (polls > 100) fail($sformatf("STATUS is 0x%08h long after reset", value));
+    end while (value[1:0] != 2'b11);
+    if (value != 32'h0000_0003) fail($sformatf("STATUS is 0x%08h after reset, 0x00000003 expected", value));
+  endtask
+
+  // the staging write behind a commit cut by rst_n ends with PSLVERR, and the word is written again
+  task automatic cut_commit();
+    logic [31:0] unused;
+    logic error;
+    int word;
+    word = COEF_LINES / 8 - 1;
+    apb_write(REG_COEF_ADDR, 32'(word));
+    for (int i = 0; i < 8; i++) apb_write(REG_COEF_DATA + 12'(4 * i), coef_lines[8 * word + i][31:0]);
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    apb_call(1'b1, REG_COEF_DATA, coef_lines[8 * word][31:0], unused, error);
+    if (!error) fail("no PSLVERR on a COEF_DATA0 write held behind a commit cut by rst_n");
+    #(RESET_WIDTH);
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    wait_core_ready();
+    expect_read(REG_TRK_ERR, 32'h0000_0100);
+    apb_write(REG_TRK_ERR, 32'h0000_0100);
+    expect_read(REG_TRK_ERR, 32'h0);
+
+    apb_write(REG_COEF_ADDR, 32'(word));
+    for (int i = 0; i < 8; i++) apb_write(REG_COEF_DATA + 12'(4 * i), coef_lines[8 * word + i][31:0]);
+    expect_read(REG_COEF_ADDR, 32'h0);
+    apb_write(REG_COEF_ADDR, 32'(word));
+    for (int i = 0; i < 8; i++) expect_read(REG_COEF_READ + 12'(4 * i), coef_lines[8 * word + i][31:0]);
+  endtask
+
   task automatic preamble();
     logic [31:0] value;
     logic [11:0] unlisted [9];
     logic [11:0] read_only [8];
     int readback [4];
-    int polls;
     int word;
     unlisted = '{12'h01C, 12'h030, 12'h044, 12'h05C, 12'h0A0, 12'h140, 12'h188, 12'h800, 12'hFFC};
     read_only = '{REG_ID, REG_STATUS, REG_COEF_READ, REG_COEF_READ + 12'h01C, REG_TRK, REG_TRK + 12'h03C,
@@ -975,22 +1027,13 @@ module asrc_tb;
     @(posedge clk);
     #(0.3 * period_ns);
     rst_n = 1'b1;
-    fork
-      offer_first_word();
-      begin
-        @(posedge pclk);
-        apb_read(REG_PERF_SAMPLES, value);
-      end
-    join
+    first_word_request = 1'b1;
+    @(posedge pclk);
+    apb_read(REG_PERF_SAMPLES, value);
+    wait (!first_word_request);
 
     // core ready and stopped
-    polls = 0;
-    do begin
-      apb_read(REG_STATUS, value);
-      polls++;
-      if (polls > 100) fail($sformatf("STATUS is 0x%08h long after reset", value));
-    end while (value[1:0] != 2'b11);
-    if (value != 32'h0000_0003) fail($sformatf("STATUS is 0x%08h after reset, 0x00000003 expected", value));
+    wait_core_ready();
     apb_read(REG_PERF_SAMPLES, value);
     apb_read(REG_TRK + 12'h004, value);
 
@@ -1034,6 +1077,7 @@ module asrc_tb;
       apb_write(REG_COEF_ADDR, 32'(word));
       for (int i = 0; i < 8; i++) expect_read(REG_COEF_READ + 12'(4 * i), coef_lines[8 * word + i][31:0]);
     end
+    cut_commit();
     apb_write(REG_COEF_ADDR, 32'h0);
   endtask
 

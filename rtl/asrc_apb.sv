@@ -364,11 +364,15 @@ module asrc_apb (
     .gated_clk   (staging_clk)
   );
 
+  // lanes are written through constant selects, because Yosys writes a variable-index write
+  // as a shift by a negative amount, which Verilator evaluates wrongly
   always_ff @(posedge staging_clk) begin
-    if (rst_q) begin
-      coef_staging <= 256'h0;
-    end else if (write_staging && sel_coef_data) begin
-      coef_staging[32*lane +: 32] <= apb_pwdata;
+    for (int i = 0; i < 8; i++) begin
+      if (rst_q) begin
+        coef_staging[32*i +: 32] <= 32'h0;
+      end else if (write_staging && sel_coef_data && lane == 3'(i)) begin
+        coef_staging[32*i +: 32] <= apb_pwdata;
+      end
     end
   end
 

@@ -994,6 +994,17 @@ module asrc_tb;
     for (int i = 0; i < 8; i++) expect_read(REG_COEF_READ + 12'(4 * i), coef_lines[8 * word + i][31:0]);
   endtask
 
+  // a COEF_READ right behind ENGINE_EN set is refused by the core, and must not count as a dropped commit
+  task automatic refused_read();
+    logic [31:0] value;
+    apb_write(REG_CTRL, 32'h1);
+    apb_read(REG_COEF_READ, value);
+    apb_write(REG_CTRL, 32'h0);
+    #(ENGINE_SETTLE);
+    wait_core_ready();
+    expect_read(REG_TRK_ERR, 32'h0);
+  endtask
+
   task automatic preamble();
     logic [31:0] value;
     logic [11:0] unlisted [9];
@@ -1078,6 +1089,7 @@ module asrc_tb;
       for (int i = 0; i < 8; i++) expect_read(REG_COEF_READ + 12'(4 * i), coef_lines[8 * word + i][31:0]);
     end
     cut_commit();
+    refused_read();
     apb_write(REG_COEF_ADDR, 32'h0);
   endtask
 
@@ -1113,6 +1125,8 @@ module asrc_tb;
       apb_read(REG_PERF_SAMPLES, perf_samples);
       if (perf_samples != 32'(8 * expect_count))
         fail($sformatf("PERF_SAMPLES is %0d, %0d jobs of 8 samples expected", perf_samples, expect_count));
+      if (perf_cycles != 32'(64) * perf_samples)
+        fail($sformatf("PERF_CYCLES is %0d, 64 per sample expected with m_ready held high", perf_cycles));
       $display("FIGURE fir_cycles_per_sample %0.3f", real'(perf_cycles) / real'(perf_samples));
     end
 

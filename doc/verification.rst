@@ -199,10 +199,13 @@ Each run is listed in ``design.json`` by its plusargs.
        ``PERF_SAMPLES`` = 8 per expected word, and the figure printed.
      - R1, R2, R3, R12
    * - ``+test=fill_late``
-     - two groups with short frames, stream 3 enabled about 8 frames late, four
-       words of stream 5 missing. ``XRUN`` is set for stream 5 alone. With
-       ``IRQ_EN`` all set, an error while filling would raise ``irq`` and leave
-       a status bit that the model does not expect.
+     - five groups with short frames, streams 3 and 29 enabled about 8 frames
+       late, three words each of streams 5, 15 and 19 missing while stream 31
+       runs on, and ``LAG`` raised to 1,152 for 10 frames after stream 29 has
+       filled, which puts its window before W0 with normal output. ``XRUN`` is
+       set for streams 5, 15 and 19 alone. With ``IRQ_EN`` all set, an error
+       while filling would raise ``irq`` and leave a status bit that the model
+       does not expect.
      - R4, R5, C1, C2
    * - ``+test=reset_core``
      - ``rst_n`` alone in mid-traffic after odd and even numbers of
@@ -222,8 +225,10 @@ Each run is listed in ``design.json`` by its plusargs.
        to 1.05 in mid-run
      - Stream input, Stream output
    * - ``+test=tracker_errors``
-     - ``fs_in`` missing for one group (time-out, unlock, silence, relock), a
-       ratio of 1.2 on another, ``irq`` with ``IRQ_EN``
+     - ``fs_in`` missing for groups 0 and 7 (time-out, unlock, silence,
+       relock), and for group 3 at a ratio of 0.9 with the time-out in the
+       cycle of an ``fs_out`` strobe, a ratio of 1.2 on group 1, ``irq`` with
+       ``IRQ_EN``
      - R2, C2, Ratio tracking
    * - ``+test=overload``
      - one stream at about 0.9 of full scale overloads the remodulator

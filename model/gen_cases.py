@@ -86,6 +86,7 @@ class Run:
     timings: tuple = ()
     expected: dict = field(default_factory=dict)
     real: dict = field(default_factory=dict)
+    before_first: dict = field(default_factory=dict)
 
     def strobes(self):
         events = {}
@@ -212,6 +213,14 @@ def verify(run, model):
         if real < count:
             raise RuntimeError(f"{run.name}: stream {s} has {real} normal words after {after}")
 
+    # normal words whose window begins before W0
+    for s, count in run.before_first.items():
+        first = model.streams[s].first
+        early = sum(not job.silent and am.signed((job.position >> 16) - (am.TAPS - 1) - first, 20) < 0
+                    for job in model.jobs[s])
+        if early < count:
+            raise RuntimeError(f"{run.name}: stream {s} has {early} normal words before W0")
+
 
 # control records
 
@@ -244,11 +253,11 @@ def closing(stop, extra=()):
     return records
 
 
-def short_groups(stop, groups):
+def short_groups(stop, groups, spacing=2500):
     fs_in = {}
     fs_out = {}
     for i, g in enumerate(groups):
-        first = START + 2500 * i
+        first = START + spacing * i
         fs_in[g] = periodic(first, SHORT, stop)
         fs_out[g] = periodic(first + 1200, SHORT, stop)
     return fs_in, fs_out
@@ -285,32 +294,63 @@ def workload():
 
 def fill_late():
     stop = START + 96 * 5000
-    fs_in, fs_out = short_groups(stop, (0, 1))
+    fs_in, fs_out = short_groups(stop, (0, 1, 3, 4, 7), spacing=250)
+    streams = [0, 1, 5, 15, 19, 31]
     enable = fs_in[0][7] + 3100
-    control = setup(mask([0, 1, 2, 4, 5, 6, 7]))
-    control.append(write(enable, am.ADDR_STREAM_EN, mask(range(8))))
+    control = setup(mask(streams))
+    control.append(write(enable, am.ADDR_STREAM_EN, mask(streams + [3, 29])))
+    missing = frozenset((s, k) for s in (5, 15, 19) for k in (42, 44, 46))
+
+    # LAG raised for 10 frames shortly after stream 29 has filled
+    trial = Run("fill_late", "", fs_in, fs_out, control, stop, sources=(0, 1, 3, 5, 15, 19, 29, 31),
+                missing=missing)
+    filled = next(job for job in simulate(trial, am.NOMINAL, stop).jobs[29] if not job.silent)
+    raised = next(i for i, t in enumerate(fs_in[0]) if t > filled.checked + 5000)
+    control += [write(fs_in[0][raised] + 3600, am.ADDR_LAG, 1152),
+                write(fs_in[0][raised + 10] + 3600, am.ADDR_LAG, LAG)]
     control += closing(stop)
-    missing = frozenset((5, k) for k in (46, 48, 50, 52))
-    return Run("fill_late", "Stream 3 is enabled 8 frames after the others, before an odd frame "
-               "count, and stream 5 misses 4 words after it has filled, so it underruns, restarts "
-               "and fills again.", fs_in, fs_out, control, stop, sources=tuple(range(8)),
-               missing=missing, expected={"xrun": 1 << 5}, real={3: (0, 8), 5: (fs_in[0][60], 4)})
+    return Run("fill_late", "Streams 0, 1, 5, 15, 19 and 31 start together in five groups, and "
+               "streams 3 and 29 are enabled 8 frames later, before an odd frame count. Streams 5, 15 "
+               "and 19 each miss 3 words after they have filled, so they underrun, restart and fill "
+               "again while stream 31 runs on. LAG is raised from 384 to 1,152 for 10 frames just "
+               "after stream 29 has filled, which moves its window before W0 without an overrun.",
+               fs_in, fs_out, control, stop, sources=trial.sources, missing=missing,
+               expected={"xrun": mask([5, 15, 19])},
+               real={3: (0, 8), 29: (0, 8), 31: (0, 40), 5: (fs_in[0][60], 4),
+                     15: (fs_in[0][60], 4), 19: (fs_in[0][60], 4)},
+               before_first={29: 4})
 
 
 def tracker_errors():
     stop = START + 60 * 5000
-    fs_in = {0: periodic(START, SHORT, stop), 1: periodic(START + 2500, Fraction(6000), stop)}
-    fs_out = {0: periodic(START + 1200, SHORT, stop), 1: periodic(START + 3700, Fraction(5000), stop)}
+    timeout = 12900
+    fs_in = {0: periodic(START, SHORT, stop), 1: periodic(START + 2500, Fraction(6000), stop),
+             7: periodic(START + 1000, SHORT, stop)}
+    fs_out = {0: periodic(START + 1200, SHORT, stop), 1: periodic(START + 3700, Fraction(5000), stop),
+              7: periodic(START + 2200, SHORT, stop)}
     del fs_in[0][45:48]
+    del fs_in[7][25:28]
+
+    # the input time-out of group 3 falls in the cycle of one of its fs_out strobes
+    fs_in[3] = periodic(START + 500, Fraction(4500), stop)
+    last = fs_in[3][44]
+    del fs_in[3][45:47]
+    fs_out[3] = periodic(START + 500 + (last + timeout - START - 500) % 5000, Fraction(5000), stop)
+    relock = fs_out[3][fs_out[3].index(last + timeout) + 2]
+
+    streams = [0, 1, 2, 3, 4, 5, 12, 28]
     clear = fs_out[1][20] + 2500
-    control = setup(mask(range(6)), timeout=12000, irq=0x08)
+    control = setup(mask(streams), timeout=timeout, irq=0x08)
     control.append(write(clear, am.ADDR_TRK_ERR, 0x2))
     control += closing(stop)
-    return Run("tracker_errors", "Three fs_in strobes of group 0 are missing after it has filled, "
-               "so it times out, unlocks, gives silence and locks again, while group 1 runs at a "
-               "ratio of 1.2 and fails the range check at every lock.", fs_in, fs_out, control, stop,
-               sources=tuple(range(6)), expected={"trk_err": 0x3},
-               real={s: (fs_in[0][48], 4) for s in range(4)})
+    real = {s: (fs_in[0][48], 4) for s in range(4)}
+    real[12] = (relock - 1, sum(t >= relock for t in fs_out[3]))
+    return Run("tracker_errors", "Three fs_in strobes of groups 0 and 7 are missing, so they time "
+               "out, unlock, give silence and lock again, group 0 after it has filled. Group 3 runs "
+               "at a ratio of 0.9 and misses two fs_in strobes after it has filled, and its time-out "
+               "falls in the cycle of one of its fs_out strobes. Group 1 runs at a ratio of 1.2 and "
+               "fails the range check at every lock.", fs_in, fs_out, control, stop,
+               sources=tuple(streams), expected={"trk_err": 0x8B}, real=real)
 
 
 def overload():

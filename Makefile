@@ -1,0 +1,86 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+BUILD = build/asrc
+STAMPS = build/stamps
+TECH = build/tech
+NETLIST = build/synth/asrc.v
+SDC = constraints/asrc_func.sdc
+SHIFT_SDC = constraints/asrc_shift.sdc
+
+OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+export TECH_DIR = $(TECH)
+export BUILD_DIR = $(BUILD)
+export NETLIST
+export SDC
+
+.PHONY: all synth tech floorplan pdn scan place ci ci-flow check-floorplan clean-flow FORCE
+all: place
+
+# each stage depends on a stamp that holds the hashes of its inputs, rewritten only when a hash
+# changes, so a stage reruns on new content and never on a new date alone
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(basename $(@F)): inputs changed"; fi
+endef
+
+# synthesis and technology setup
+$(STAMPS)/synth.hash: FORCE $(wildcard rtl/*.sv) $(SDC) $(wildcard flow/synth/*)
+	$(stamp)
+$(NETLIST): $(STAMPS)/synth.hash
+	$(MAKE) -f flow/synth/synth.mk -B $(NETLIST)
+synth: $(NETLIST)
+
+$(STAMPS)/tech.hash: FORCE flow/tech.tcl
+	$(stamp)
+$(TECH)/corners.tcl: $(STAMPS)/tech.hash
+	$(OPENROAD) flow/tech.tcl
+tech: $(TECH)/corners.tcl
+
+# floorplan, power grid, scan and placement
+$(STAMPS)/floorplan.hash: FORCE flow/floorplan.tcl $(NETLIST)
+	$(stamp)
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	@mkdir -p $(BUILD)/logs
+	$(OPENROAD) -log $(BUILD)/logs/2_floorplan.log flow/floorplan.tcl
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(STAMPS)/pdn.hash: FORCE flow/pdn.tcl $(BUILD)/2_floorplan.odb
+	$(stamp)
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn.hash
+	$(OPENROAD) -log $(BUILD)/logs/3_pdn.log flow/pdn.tcl
+pdn: $(BUILD)/3_pdn.odb
+
+$(STAMPS)/scan.hash: FORCE flow/scan.tcl $(BUILD)/3_pdn.odb
+	$(stamp)
+$(BUILD)/4_scan.odb: $(STAMPS)/scan.hash
+	$(OPENROAD) -log $(BUILD)/logs/4_scan.log flow/scan.tcl
+scan: $(BUILD)/4_scan.odb
+
+$(STAMPS)/place.hash: FORCE flow/place.tcl $(BUILD)/4_scan.odb $(SDC) $(TECH)/corners.tcl
+	$(stamp)
+$(BUILD)/5_place.odb: $(STAMPS)/place.hash
+	$(OPENROAD) -log $(BUILD)/logs/5_place.log flow/place.tcl
+place: $(BUILD)/5_place.odb
+
+# checks
+# the shift constraints are held to their names only, because OpenSTA passes no clock through an ICG
+# whose SE is held at 1 and so reports the gated registers of shift mode as unconstrained
+ci-flow: $(BUILD)/4_scan.odb $(TECH)/corners.tcl
+	ODB=$(BUILD)/4_scan.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan_4.log flow/scripts/check_floorplan.tcl
+	ODB=$(BUILD)/4_scan.odb $(OPENROAD) -log $(BUILD)/logs/check_func.log flow/scripts/check_constraints.tcl
+	ODB=$(BUILD)/4_scan.odb SDC=$(SHIFT_SDC) NAMES_ONLY=1 \
+	  $(OPENROAD) -log $(BUILD)/logs/check_shift.log flow/scripts/check_constraints.tcl
+
+ci:
+	python3 model/check_model.py
+	signoff run signoff/asrc.toml --only lock,design,bench,mutants,goals -j 8 --out build/signoff/ci-function
+	$(MAKE) ci-flow
+	signoff run signoff/asrc.toml --early $(BUILD)/4_scan.odb -j 8 --out build/signoff/ci-early
+
+check-floorplan: $(BUILD)/5_place.odb
+	ODB=$(BUILD)/5_place.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan_5.log flow/scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(BUILD) $(STAMPS)/floorplan.hash $(STAMPS)/pdn.hash $(STAMPS)/scan.hash $(STAMPS)/place.hash

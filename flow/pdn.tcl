@@ -1,0 +1,58 @@
+set_thread_count 4
+read_db $::env(BUILD_DIR)/2_floorplan.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M9 pairs centred on the ring channel
+# at a 10.8 um pitch each net crosses any gap wider than 12.4 um, so every macro channel carries a
+# VDD and a VSS strap and the rail segments there are fed
+set ring_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend ring_edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  }
+}
+set ring_edges [lsort -integer -unique $ring_edges]
+set channel_center [expr {([lindex $ring_edges 1] + [lindex $ring_edges 2]) / 2.0 / $dbu}]
+
+set m9_width 1.6
+set m9_pitch 10.8
+set m9_offset [expr {fmod($channel_center - $m9_pitch / 4 - [$core xMin] / double($dbu), $m9_pitch)}]
+
+# M8 straps run in the gaps between rails, because pdngen keeps the M2 to M9 stacks clear of any M8
+# shape, so a strap over a rail would leave that rail without a via
+set m8_width 0.14
+set m8_pitch 1.08
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
+  -spacing [expr {$m8_pitch / 2 - $m8_width}] -offset 0.135 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
+  -spacing [expr {$m9_pitch / 2 - $m9_width}] -offset $m9_offset -starts_with GROUND
+
+# stacks kept to two cuts across and at 114 nm cut pitch, to leave M3 to M7 tracks free and to keep
+# the V6 and V8 arrays legal in the deck
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# macro supply pins on M4
+define_pdn_grid -name macros -macro -voltage_domains CORE -halo {0 0 0 0} \
+  -cells {fakeram7_256x256 fakeram_256x128 fakeram7_64x256}
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.114}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(BUILD_DIR)/3_pdn.odb

@@ -14,7 +14,7 @@ export BUILD_DIR = $(BUILD)
 export NETLIST
 export SDC
 
-.PHONY: all synth tech floorplan pdn scan place ci ci-flow check-floorplan clean-flow FORCE
+.PHONY: all synth tech floorplan pdn scan place image ci ci-flow check-floorplan clean-flow FORCE
 all: place
 
 # each stage depends on a stamp that holds the hashes of its inputs, rewritten only when a hash
@@ -84,3 +84,10 @@ check-floorplan: $(BUILD)/5_place.odb
 
 clean-flow:
 	rm -rf $(BUILD) $(STAMPS)/floorplan.hash $(STAMPS)/pdn.hash $(STAMPS)/scan.hash $(STAMPS)/place.hash
+
+# layout picture for the README, from the placed database
+$(BUILD)/5_place.def: $(BUILD)/5_place.odb
+	echo "read_db $<; write_def $@" | openroad -no_init -no_splash -exit
+runs/asrc_place.png: $(BUILD)/5_place.def flow/scripts/layout_png.py
+	klayout -zz -rd def_file=$< -rd png_file=$@ -r flow/scripts/layout_png.py
+image: runs/asrc_place.png

@@ -257,3 +257,43 @@ queued, and ``PERF_SAMPLES`` adds 8 for each job. Both clear when
 ``ENGINE_EN`` is set, which happens once in the workload, so the figure covers
 the whole run. Idle cycles with no job queued and the final pipeline drain are
 not counted. The planned value is 64.000 and the goal allows at most 64.0.
+
+Known gaps
+----------
+
+The mutant check passes its bars, and four mutants of its draw survive. No test
+reaches them, for these reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - mutant
+     - change
+     - why no test sees it
+   * - 4
+     - stream 25's overload event held high every cycle
+     - its toggle flips every ``clk`` cycle and ``pclk`` is exactly ten ``clk``
+       periods, so every ``pclk`` edge samples the same value; only a ``pclk``
+       that is not a whole multiple of ``clk`` would show it
+   * - 23
+     - the FIR reports idle while its accumulator is still busy
+     - ``STOPPED`` rises a few ``clk`` cycles early, a pulse that the two-flop
+       synchronizer and APB polling cannot be relied on to see
+   * - 94
+     - the core's coefficient gate ignores ``STOPPED``
+     - the APB side already refuses any commit unless its own view of
+       ``STOPPED`` is 1, so the core's check is a second line of defence
+   * - 99
+     - bit 0 of a constant in the remodulator's count load
+     - from zero state no integrator can clip in the first cycle, so the count
+       returns to 0 before the wrong start value matters
+
+Three places in the RTL are reachable but not reached, which leaves coverage at
+99.63% of lines and 99.19% of branches. The clips of the FIR accumulator and of
+the half-band need a coefficient set with taps near full scale at one phase,
+which the shipped prototype never reaches, and the ``scan_mode`` bypass of the
+reset synchronizers needs a run with ``scan_mode`` high. No run does either yet.
+
+The scan chains, the four-state behaviour after reset and gate-level runs are
+not yet simulated, because the block is not yet routed.

@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates and the locked uncertainty, before
+clock tree synthesis, so clocks are ideal and hold is not yet meaningful. Area is
+standard-cell area, macros aside (the macros add 19,902 um²).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 10 10 12 8 10 10
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um²)
+   * - synth-1
+     - synthesis
+     - +230
+     - 0
+     - not run
+     - not run
+     - not run
+     - 70,874
+     - 8,705
+   * - place-1
+     - global placement, scan-en held at 0
+     - about −3,000
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - place-2
+     - detailed placement
+     - +51
+     - 0
+     - not run
+     - 0 (placer estimate)
+     - not run
+     - 70,874 + 3,249 buffers
+     - 9,967
+
+The records of these runs are in ``synthesis.rst`` and ``placement.rst``. The
+testbench and mutant runs are recorded in ``verification.rst``.

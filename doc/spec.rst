@@ -33,6 +33,8 @@ Parameters and rates
      - 0.9 to 1.1
    * - output samples per frame
      - 8 per stream (one job)
+   * - size
+     - 70,874 cells after synthesis, 8,705 um² of standard cells
 
 One job produces eight FIR samples of one stream in 512 cycles. The work of an
 output frame is 32 × 512 = 16,384 cycles. A frame lasts 20,833 cycles at
@@ -517,8 +519,11 @@ Floorplan
 ---------
 
 The outline is a rectangle between 1:1 and 1.3:1 whose cells and macros fill
-52% of the core at the first floorplan. The macros cover 19,901 um²
-(4 × 2,793 + 4 × 1,404 + 2 × 1,556). Data flows west to east.
+52% of the core at the first floorplan. The macros cover 19,902 um²
+(4 × 2,793 + 4 × 1,404 + 2 × 1,556) and the synthesized cells 8,705 um², so the
+core is 247.54 by 222.48 um (aspect 1.11) and the die 251.86 by 226.80 um. The
+width is set by the ring column, a 13 um gap and the north row of coefficient
+macros, and the height follows from the utilization. Data flows west to east.
 
 .. list-table::
    :header-rows: 1
@@ -563,7 +568,10 @@ the 80 ps skew budget. ``pclk`` has its own small tree in the south.
 Power
 -----
 
-M1 and M2 carry follow-pin rails, M8 and M9 the straps. A via stack from M2 to
+M1 and M2 carry follow-pin rails, M8 and M9 the straps. The M9 straps are
+1.6 um wide at a pitch of 10.8 um per net. The M8 straps are 0.14 um wide and
+lie in the gaps between rails every 1.08 um per net, because a strap above a
+rail would stop that rail's via stack. A via stack from M2 to
 M9 stands wherever an M9 strap crosses a rail of its own net, because M2 runs
 parallel to M8 and M8 alone would reach only the rails beneath it. Every macro
 channel has an M9 VDD and VSS strap over it, so rail segments that end at macros

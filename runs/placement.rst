@@ -61,3 +61,18 @@ Not run yet: clock tree synthesis, routing and any hold analysis, so the slack
 above rests on ideal clocks. The drop figures measured on this database
 (median 0.13%, 99th percentile 0.4%) are estimates with an activity of 0.2 and
 the macros' Liberty power, not the specification's figures.
+
+Floorplan check on a bad input
+------------------------------
+
+``flow/scripts/check_floorplan.tcl`` was run once on a copy of the scan
+database with coefficient macro 1 turned to R180. It exited with status 1 and
+these lines, among others:
+
+.. code-block:: text
+
+   MISS g_coef\[1\].u_coef.u_macro is R180, not R0 or MY
+   MISS g_coef\[1\].u_coef.u_macro has 523 pins off the M4 tracks
+   MISS g_coef\[0\].u_coef.u_macro and g_coef\[1\].u_coef.u_macro do not face each other
+   MISS VDD grid: PSM-0069
+   MISS VSS grid: PSM-0069

@@ -10,19 +10,53 @@ named `asrc`, with its registers behind APB on an asynchronous 100 MHz clock.
 
 ![placed layout](runs/asrc_place.png)
 
-LAYOUT_NOTE
+The picture shows the placed block (run place-2): the ring column on the west
+edge, the coefficient pairs along the north edge with their slices in the
+channels, the state macros on the east edge, and the logic below. The block is
+not yet routed.
 
 ## Targets and results
 
-FIGURES_NOTE
+The block is **not signed off**. It is placed but not yet routed, so no whole
+`signoff run` has been made. The figures below come from commit 71cfac7: the
+function results from `make ci` on a clean checkout of that commit, the
+synthesis and placement results from runs synth-1 and place-2 (runs/), whose
+netlist predates two RTL edits of that commit that change no timing path of
+note (the staging-lane rewrite and the LVT clock gate).
 
 | target | required | measured | source |
 |---|---|---|---|
-TARGET_ROWS
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | +51 ps worst slack after placement, ideal clocks | place-2 |
+| APB clock | 100 MHz, asynchronous | +3.9 ns worst slack after placement | place-2 |
+| scan shift | 100 MHz | constrained in `shift`; not yet timed with a tree | early sign-off |
+| uncertainty, hold margin | 30 ps and 300 ps setup, 8 ps hold | in both SDCs; sdc check passes | early sign-off |
+| port budgets | 450 ps streams in, 500 ps strobes, 400 ps out, 4.5 ns APB | in the SDC from the mean clock arrival; sdc check passes | early sign-off |
+| clock skew, insertion | 80 ps, 350 ps at SS | not measured, no clock tree yet | open |
+| SLVT share | at most 32% of instances | 18.0% after synthesis | synth-1 |
+| outline | rectangle 1:1 to 1.3:1, 52% at the first floorplan | 247.54 × 222.48 um core, 1.11, 51.9% | check_floorplan |
+| layers | M1 to M7 signal, M8 and M9 power | held by the flow's settings and the placed database | check_floorplan |
+| static IR drop | 2.5% per rail | not measured; 0.4% at the 99th percentile in an estimate on the placed database | open |
+| throughput | at most 64 FIR cycles per sample | 64.000 | bench workload |
+| size | 100,000 cells planned ceiling | 70,874 cells after synthesis | synth-1 |
+| mutants | 26 of 30 over all, 14 of 20 in control | 28 of 30, 18 of 20 | make ci |
+| coverage | 90% of lines and branches | 99.63% of lines, 99.19% of branches | coverage run |
+| RC correlation | 90% of nets over 20 um within 10% of extraction | not measured, not routed | open |
+| post-CTS slack against sign-off | within 25 ps | not measured | open |
 
 ## Status
 
-STATUS_TEXT
+Closed: the specification, interface and review table; the bit-exact model and
+its checks; the full RTL at size (32 streams, 8 trackers, 10 macros); the
+testbench with nine runs that pass on the RTL; mutants and coverage above their
+bars; both SDCs, the technology setup and synthesis; the floorplan, power grid,
+scan insertion (16 chains) and placement with timing met at the slow corner
+before clock tree synthesis; CI.
+
+Open, each listed in `signoff/pending`: clock tree synthesis, routing, the final
+database and GDS, and so every layout, timing and deck check of sign-off; the
+hand-off views; the project's own scripts for scan shift simulation,
+four-state simulation after reset, clock skew and insertion, and the RC and
+stage-margin correlation. RTL freeze has not been declared.
 
 ## Building and testing
 

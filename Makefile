@@ -52,7 +52,7 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/pdn.hash
 	$(OPENROAD) -log $(BUILD)/logs/3_pdn.log flow/pdn.tcl
 pdn: $(BUILD)/3_pdn.odb
 
-$(STAMPS)/scan.hash: FORCE flow/scan.tcl $(BUILD)/3_pdn.odb
+$(STAMPS)/scan.hash: FORCE flow/scan.tcl flow/scripts/netlist_walk.tcl $(BUILD)/3_pdn.odb
 	$(stamp)
 $(BUILD)/4_scan.odb: $(STAMPS)/scan.hash
 	$(OPENROAD) -log $(BUILD)/logs/4_scan.log flow/scan.tcl

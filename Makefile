@@ -14,7 +14,7 @@ export BUILD_DIR = $(BUILD)
 export NETLIST
 export SDC
 
-.PHONY: all synth tech floorplan pdn scan place image ci ci-flow check-floorplan clean-flow FORCE
+.PHONY: all synth tech floorplan pdn scan place cts route final check-clock check-clock-final image ci ci-flow check-floorplan clean-flow FORCE
 all: place
 
 # each stage depends on a stamp that holds the hashes of its inputs, rewritten only when a hash
@@ -63,6 +63,34 @@ $(STAMPS)/place.hash: FORCE flow/place.tcl $(BUILD)/4_scan.odb $(SDC) $(TECH)/co
 $(BUILD)/5_place.odb: $(STAMPS)/place.hash
 	$(OPENROAD) -log $(BUILD)/logs/5_place.log flow/place.tcl
 place: $(BUILD)/5_place.odb
+
+# clock tree, routing and final
+$(STAMPS)/cts.hash: FORCE flow/cts.tcl $(BUILD)/5_place.odb $(SDC) $(TECH)/corners.tcl
+	$(stamp)
+$(BUILD)/6_cts.odb: $(STAMPS)/cts.hash
+	$(OPENROAD) -log $(BUILD)/logs/6_cts.log flow/cts.tcl
+cts: $(BUILD)/6_cts.odb
+
+$(STAMPS)/route.hash: FORCE flow/route.tcl $(BUILD)/6_cts.odb
+	$(stamp)
+$(BUILD)/7_route.odb: $(STAMPS)/route.hash
+	$(OPENROAD) -log $(BUILD)/logs/7_route.log flow/route.tcl
+route: $(BUILD)/7_route.odb
+
+$(STAMPS)/final.hash: FORCE flow/final.tcl $(BUILD)/7_route.odb
+	$(stamp)
+$(BUILD)/8_final.odb: $(STAMPS)/final.hash
+	$(OPENROAD) -log $(BUILD)/logs/8_final.log flow/final.tcl
+	VIEW_CORNER=slow $(OPENROAD) -log $(BUILD)/logs/8_view_slow.log flow/final.tcl
+	VIEW_CORNER=fast $(OPENROAD) -log $(BUILD)/logs/8_view_fast.log flow/final.tcl
+final: $(BUILD)/8_final.odb
+
+# clock figures at the slow corner, on the estimate after the tree and on extracted parasitics at the end
+check-clock: $(BUILD)/6_cts.odb
+	ODB=$(BUILD)/6_cts.odb $(OPENROAD) -log $(BUILD)/logs/clock_6.log flow/scripts/clock_report.tcl
+check-clock-final: $(BUILD)/8_final.odb
+	ODB=$(BUILD)/8_final.odb SPEF_SLOW=$(BUILD)/8_final_slow.spef SPEF_FAST=$(BUILD)/8_final_fast.spef \
+	  $(OPENROAD) -log $(BUILD)/logs/clock_8.log flow/scripts/clock_report.tcl
 
 # checks
 # the shift constraints are held to their names only, because OpenSTA passes no clock through an ICG

@@ -46,6 +46,25 @@ standard-cell area, macros aside (the macros add 19,902 um²).
      - not run
      - 70,874 + 3,249 buffers
      - 9,967
+   * - cts-B
+     - clock tree and repair
+     - 0
+     - 0
+     - +2.1 ps
+     - not run
+     - not run
+     - not recorded
+     - 10,419
+   * - cts-B global route
+     - global route and repair
+     - 0
+     - 0
+     - +5.0 ps
+     - 0
+     - not run
+     - not recorded
+     - 10,488
 
-The records of these runs are in ``synthesis.rst`` and ``placement.rst``. The
+The records of these runs are in ``synthesis.rst``, ``placement.rst`` and
+``clock_tree.rst``; the clock tree runs missed the insertion and skew limits. The
 testbench and mutant runs are recorded in ``verification.rst``.

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/asrc.v"
-odb = "build/asrc/6_final.odb"
-gds = "build/asrc/6_final.gds"
+odb = "build/asrc/8_final.odb"
+gds = "build/asrc/8_final.gds"
 
 [[mode]]
 name = "func"

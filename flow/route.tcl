@@ -1,0 +1,50 @@
+set_thread_count 4
+suppress_message STA 1212
+suppress_message STA 1111
+source $::env(TECH_DIR)/corners.tcl
+read_db $::env(BUILD_DIR)/6_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(TECH_DIR)/dont_use.tcl
+source $::env(TECH_DIR)/layers.tcl
+source $::env(TECH_DIR)/wire_rc.tcl
+source $::env(TECH_DIR)/cells.tcl
+unset_case_analysis [get_ports scan_en]
+
+# global route
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.2
+global_route -congestion_report_file $::env(BUILD_DIR)/logs/7_congestion.rpt -congestion_iterations 100
+
+# repair on global routes
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin 5
+set_dont_use $hold_buffers
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/logs/7_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -corner slow -path_delay max -fields {fanout cap slew} -digits 1
+report_checks -corner fast -path_delay min -fields {fanout cap slew} -digits 1
+report_design_area
+write_db $::env(BUILD_DIR)/7_1_global.odb
+
+# antennas
+repair_antennas
+check_antennas
+
+# detailed route
+detailed_route -output_drc $::env(BUILD_DIR)/logs/7_route_drc.rpt -verbose 1
+check_antennas
+report_design_area
+write_db $::env(BUILD_DIR)/7_route.odb

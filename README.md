@@ -30,7 +30,7 @@ repeated runs synth-1 and place-2 of runs/ to the picosecond.
 | scan shift | 100 MHz | constrained in `shift`; not yet timed with a tree | early sign-off |
 | uncertainty, hold margin | 30 ps and 300 ps setup, 8 ps hold | in both SDCs; sdc check passes | early sign-off |
 | port budgets | 450 ps streams in, 500 ps strobes, 400 ps out, 4.5 ns APB | in the SDC from the mean clock arrival; sdc check passes | early sign-off |
-| clock skew, insertion | 80 ps, 350 ps at SS | not measured, no clock tree yet | open |
+| clock skew, insertion | 80 ps, 350 ps at SS | 183 ps, 529 ps (best run, wire estimate), missed | cts-B |
 | SLVT share | at most 32% of instances | 18.0% after synthesis | synth-1 |
 | outline | rectangle 1:1 to 1.3:1, 52% at the first floorplan | 247.54 × 222.48 um core, 1.11, 51.9% | check_floorplan |
 | layers | M1 to M7 signal, M8 and M9 power | held by the flow's settings and the placed database | check_floorplan |
@@ -51,7 +51,8 @@ bars; both SDCs, the technology setup and synthesis; the floorplan, power grid,
 scan insertion (16 chains) and placement with timing met at the slow corner
 before clock tree synthesis; CI.
 
-Open, each listed in `signoff/pending`: clock tree synthesis, routing, the final
+Open, each listed in `signoff/pending`: the clock tree (three runs missed the
+insertion and skew limits, see runs/clock_tree.rst), detailed routing, the final
 database and GDS, and so every layout, timing and deck check of sign-off; the
 hand-off views; the project's own scripts for scan shift simulation,
 four-state simulation after reset, clock skew and insertion, and the RC and

@@ -9,12 +9,14 @@ SDC = constraints/asrc_func.sdc
 SHIFT_SDC = constraints/asrc_shift.sdc
 
 OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+OPENROAD8 = openroad -no_init -no_splash -threads 8 -exit
 export TECH_DIR = $(TECH)
 export BUILD_DIR = $(BUILD)
 export NETLIST
 export SDC
 
-.PHONY: all synth tech floorplan pdn scan place cts route final check-clock check-clock-final image ci ci-flow check-floorplan clean-flow FORCE
+.PHONY: all synth tech floorplan pdn scan place cts route eco final views signoff checks check-clock check-clock-final \
+  check-floorplan-final check-slvt image ci ci-flow check-floorplan clean-flow FORCE
 all: place
 
 # each stage depends on a stamp that holds the hashes of its inputs, rewritten only when a hash
@@ -74,16 +76,63 @@ cts: $(BUILD)/6_cts.odb
 $(STAMPS)/route.hash: FORCE flow/route.tcl $(BUILD)/6_cts.odb
 	$(stamp)
 $(BUILD)/7_route.odb: $(STAMPS)/route.hash
-	$(OPENROAD) -log $(BUILD)/logs/7_route.log flow/route.tcl
+	$(OPENROAD8) -log $(BUILD)/logs/7_route.log flow/route.tcl
 route: $(BUILD)/7_route.odb
 
-$(STAMPS)/final.hash: FORCE flow/final.tcl $(BUILD)/7_route.odb
+# eco on the routed database, with the routed parasitics extracted in a session of their own
+$(STAMPS)/eco.hash: FORCE flow/eco.tcl flow/extract.tcl $(BUILD)/7_route.odb $(SDC)
+	$(stamp)
+$(BUILD)/7_eco.odb: $(STAMPS)/eco.hash
+	ODB=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef $(OPENROAD8) -log $(BUILD)/logs/7_extract.log flow/extract.tcl
+	$(OPENROAD8) -log $(BUILD)/logs/7_eco.log flow/eco.tcl
+eco: $(BUILD)/7_eco.odb
+
+# the views' constraints leave the clock ports undriven, because a driving cell on the clock port is
+# counted into every arc of the timing model
+$(BUILD)/8_final.sdc: $(SDC)
+	@mkdir -p $(@D)
+	sed 's/^set_driving_cell \(.*\) \[all_inputs\]$$/set_driving_cell \1 [all_inputs -no_clocks]/' $< > $@
+	grep -q 'all_inputs -no_clocks' $@
+
+$(STAMPS)/final.hash: FORCE flow/final.tcl $(BUILD)/7_eco.odb $(BUILD)/8_final.sdc
 	$(stamp)
 $(BUILD)/8_final.odb: $(STAMPS)/final.hash
 	$(OPENROAD) -log $(BUILD)/logs/8_final.log flow/final.tcl
 	VIEW_CORNER=slow $(OPENROAD) -log $(BUILD)/logs/8_view_slow.log flow/final.tcl
 	VIEW_CORNER=fast $(OPENROAD) -log $(BUILD)/logs/8_view_fast.log flow/final.tcl
 final: $(BUILD)/8_final.odb
+
+# hand-off views
+HANDOFF = build/handoff
+views: $(BUILD)/8_final.odb
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/8_final.gds $(HANDOFF)/asrc.gds
+	cp $(BUILD)/8_final.lef $(HANDOFF)/asrc.lef
+	cp $(BUILD)/8_final.v $(HANDOFF)/asrc.v
+	cp $(BUILD)/8_final.sdc $(HANDOFF)/asrc.sdc
+	for corner in slow fast; do \
+	  cp $(BUILD)/8_final_$$corner.lib $(HANDOFF)/asrc_$$corner.lib; \
+	  cp $(BUILD)/8_final_$$corner.spef $(HANDOFF)/asrc_$$corner.spef; \
+	done
+	ls -l $(HANDOFF)
+
+# sign-off: the command in both modes at every corner, then the project's own scripts, each of which
+# runs even when an earlier one fails, so one run gives every verdict
+signoff: views
+	signoff run signoff/asrc.toml -j 8 --out build/signoff/asrc || true
+	$(MAKE) -k checks
+
+checks: check-clock-final check-floorplan-final check-slvt
+
+check-floorplan-final: $(BUILD)/8_final.odb
+	ODB=$(BUILD)/8_final.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan_8.log flow/scripts/check_floorplan.tcl
+
+check-slvt: $(BUILD)/8_final.odb
+	openroad -no_init -no_splash -python -exit flow/scripts/vt_share.py $(BUILD)/8_final.odb
+
+# feed points of the chip's bumps, committed, and rebuilt when the grid changes
+signoff/asrc.bumps.toml: $(BUILD)/3_pdn.odb flow/scripts/bumps.tcl
+	ODB=$< OUT=$@ $(OPENROAD) -log $(BUILD)/logs/bumps.log flow/scripts/bumps.tcl
 
 # clock figures at the slow corner, on the estimate after the tree and on extracted parasitics at the end
 check-clock: $(BUILD)/6_cts.odb
@@ -103,7 +152,7 @@ ci-flow: $(BUILD)/4_scan.odb $(TECH)/corners.tcl
 
 ci:
 	python3 model/check_model.py
-	signoff run signoff/asrc.toml --only lock,design,bench,mutants,goals -j 8 --out build/signoff/ci-function
+	signoff run signoff/asrc.toml --only lock,design,bench,mutants,goals,coverage -j 8 --out build/signoff/ci-function
 	$(MAKE) ci-flow
 	signoff run signoff/asrc.toml --early $(BUILD)/4_scan.odb -j 8 --out build/signoff/ci-early
 

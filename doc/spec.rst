@@ -580,6 +580,15 @@ each rail, with 5 mW for each coefficient macro, 3 mW for each ring macro and
 2 mW for each state macro (36 mW in all) and the logic's own power from the
 workload.
 
+The block is fed from the chip's bump array above it. Each rail has a bump
+every 50 um in both directions, the VSS array is offset from the VDD array by
+25 um in both directions, and a VDD bump stands at (25, 25) um from the die's
+origin. A bump's pad is 16 um across, and the drop is judged with feed points on
+every M9 strap of the bump's net under the pad, at the pad's centre line and
+6 um to either side. ``flow/scripts/bumps.tcl`` writes these points from the
+grid into the sign-off configuration. The chip's own drop from the bumps to the
+block's M9 straps is not part of the block's budget.
+
 State word layout
 -----------------
 

@@ -20,14 +20,14 @@ if {[info exists ::env(VIEW_CORNER)]} {
   }
   read_db $out/8_final.odb
   set ::clock_tree_built 1
-  read_sdc $::env(SDC)
+  read_sdc $out/8_final.sdc
   read_spef $out/8_final_$corner.spef
   write_timing_model -library_name asrc_$corner -cell_name asrc $out/8_final_$corner.lib
   exit
 }
 
 source $::env(TECH_DIR)/corners.tcl
-read_db $::env(BUILD_DIR)/7_route.odb
+read_db $::env(BUILD_DIR)/7_eco.odb
 
 # fill
 # decap cells are left out, because after routing they can break spacing to the wires

@@ -1,4 +1,4 @@
-set_thread_count 4
+set_thread_count 8
 suppress_message STA 1212
 suppress_message STA 1111
 source $::env(TECH_DIR)/corners.tcl

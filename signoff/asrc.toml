@@ -1,4 +1,4 @@
-include = "signoff/asrc.limits.toml"
+include = ["signoff/asrc.limits.toml", "signoff/asrc.bumps.toml"]
 design = "design.json"
 
 [files]

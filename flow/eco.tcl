@@ -1,0 +1,41 @@
+set_thread_count 8
+suppress_message STA 1212
+suppress_message STA 1111
+source $::env(TECH_DIR)/corners.tcl
+read_db $::env(BUILD_DIR)/7_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(TECH_DIR)/dont_use.tcl
+source $::env(TECH_DIR)/layers.tcl
+source $::env(TECH_DIR)/cells.tcl
+unset_case_analysis [get_ports scan_en]
+
+# timing on extracted parasitics of the routed database
+# extraction runs in a session of its own, because it drops the router's patches from the database
+# that it works on
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD_DIR)/7_route.spef
+}
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts [format "routed worst slack: setup %.1f ps, hold %.1f ps" [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# one repair round on the routed wires, only where something fails
+# the router then reconnects only the nets whose pins changed or moved
+if {$setup < 0 || $hold < 0} {
+  global_route -start_incremental
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -setup -setup_margin 5
+  unset_dont_use $hold_buffers
+  repair_timing -hold -hold_margin 5
+  set_dont_use $hold_buffers
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(BUILD_DIR)/logs/7_eco_drc.rpt -verbose 1
+} else {
+  puts "nothing to repair"
+}
+
+write_db $::env(BUILD_DIR)/7_eco.odb

@@ -72,7 +72,9 @@
       "+test=backpressure",
       "+test=tracker_errors",
       "+test=overload",
-      "+test=long_stall"
+      "+test=long_stall",
+      "+test=engine_stop +pclk_ns=10.02",
+      "+test=scan_reset +scan_mode=1"
     ]
   },
   "spec": "doc/spec.rst",

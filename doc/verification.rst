@@ -13,11 +13,18 @@ reason and then raises ``$error``, which stops Verilator at once.
 Clocks and stimulus
 -------------------
 
-``clk`` runs at ``+period_ns`` (1.0 ns if absent) and ``pclk`` at 10 ns. The
-first ``pclk`` edge comes 0.37 ``clk`` periods after a ``clk`` edge, so the
-edges of the two clocks never coincide. At 1.0 ns this puts a ``pclk`` edge
-0.37 ns after ``clk`` cycles 9, 19, 29 and so on, counted from cycle 0 of the
-run.
+``clk`` runs at ``+period_ns`` (1.0 ns if absent) and ``pclk`` at ``+pclk_ns``
+(10 ns if absent). The first ``pclk`` edge comes 0.37 ``clk`` periods after a
+``clk`` edge. With both defaults this puts a ``pclk`` edge 0.37 ns after
+``clk`` cycles 9, 19, 29 and so on, counted from cycle 0 of the run, so the
+edges never coincide but every crossing is sampled at the same phase. At
+``+pclk_ns=10.02`` the phase moves by 0.02 ``clk`` periods in each ``pclk``
+cycle and passes through every value in 0.5 us, while the rising edges of the
+two clocks stay at least 10 ps apart.
+
+``scan_en`` is held at 0, and ``scan_mode`` at 0 unless the run gives
+``+scan_mode=1``. With ``scan_mode`` high the reset synchronizers are bypassed,
+and every release check below counts D edges in place of 2 + D.
 
 Stream, strobe, ``m_ready`` and APB inputs change at the falling edge of their
 clock, half a period before the dut samples them. Cycle 0 is the first ``clk``
@@ -36,6 +43,10 @@ held until ``s_ready`` takes it.
        record's cycle, once earlier transfers have ended. ``apb_psel`` rises at
        the next falling edge. A read that ends without ``PSLVERR`` must return
        the record's data.
+   * - 0A
+     - A read as for 09 whose data is judged only by the checks below, for
+       registers whose value depends on the block's latencies, such as
+       ``STATUS`` while the engine stops.
    * - 02 to 05
      - The reset pin changes 0.3 ``clk`` periods after edge ``c``, between two
        edges. A pulse shorter than 40 ns fails the run as a case error.
@@ -97,11 +108,13 @@ The finding column names the design review finding that a check covers.
      - finding
    * - ``s_ready`` and ``m_valid`` low at every ``clk`` edge while ``rst_n``
        is asserted and for 2 + D edges after release, and 0.3 periods after
-       ``rst_n`` falls
+       ``rst_n`` falls. ``s_ready`` high at the next edge.
      - Resets, Outcome where requests meet
      - R7
    * - ``apb_pready`` low at every ``pclk`` edge while ``presetn`` is asserted
-       and for 2 + D edges after release, and 3 ns after ``presetn`` falls
+       and for 2 + D edges after release, and 3 ns after ``presetn`` falls. An
+       access to an APB-side register held over the release is decoded at the
+       next edge and completes at the one after.
      - Resets, Outcome where requests meet
      - R7
    * - ``m_valid``, ``m_data`` and ``m_stream`` held while ``m_ready`` is low,
@@ -124,6 +137,9 @@ The finding column names the design review finding that a check covers.
        masked, and the reset value after ``presetn``. ``COEF_ADDR`` steps with
        each accepted commit. ``ID`` reads 0x41535243. ``STATUS.CORE_READY``
        follows ``rst_n``, and ``STOPPED`` is 0 while ``ENGINE_EN`` is set.
+       Once ``STOPPED`` has read 1 with ``ENGINE_EN`` clear for 100 ns, it
+       reads 1 until ``ENGINE_EN`` is written 1 or a reset falls, because no
+       job can start while the engine is disabled.
      - Register map
      -
    * - ``irq`` low while ``IRQ_EN`` is 0. At each rise of ``irq`` the four
@@ -175,6 +191,10 @@ a case should keep its APB records out of these windows.
        that time
    * - core or coefficient access still waiting 40 ns after ``rst_n`` falls
      - ``PSLVERR``
+     - always (C3)
+   * - any access still waiting when ``rst_n`` falls
+     - ends within four ``pclk`` cycles, three for the APB side to see the
+       reset and one to answer
      - always (C3)
    * - any access during which ``presetn`` falls
      - either
@@ -238,6 +258,25 @@ Each run is listed in ``design.json`` by its plusargs.
        list by up to 8 words in all, after the stall has begun, and must then
        match again. Every stream that skipped must have its ``LATE`` bit set.
      - C6, Stream output
+   * - ``+test=engine_stop +pclk_ns=10.02``
+     - streams 0 and 1 in short frames. ``ENGINE_EN`` is cleared in eight
+       frames while the second job is in the FIR and set again before the next
+       frame, with ``STATUS`` polled back to back across the end of that job,
+       so ``STOPPED`` must rise once, after the job, and stay high. A
+       ``TRK_IN0`` read is still waiting for its snapshot when ``rst_n`` falls
+       and must end within four ``pclk`` cycles, which it does with
+       ``PSLVERR`` 29 ns after the fall. Because ``pclk`` is not a whole number
+       of ``clk`` periods, an event toggle that flipped in every cycle would
+       set a status bit.
+     - Register map (``STOPPED``), C3, Crossings
+   * - ``+test=scan_reset +scan_mode=1``
+     - four streams of group 0 in short frames with ``scan_mode`` high, so the
+       pins drive both reset trees, and one ``rst_n`` pulse in a quiet stretch
+       with a word and a read in the first cycle after release. ``s_ready``
+       rises D + 1 edges after each ``rst_n`` release, and the ``ID`` read held
+       over the ``presetn`` release of the preamble completes D + 2 edges after
+       it. Every word and status bit is as without ``scan_mode``.
+     - Modes and test, R7
 
 The run ends when every strobe, word and control record has been played and
 every expected word has arrived, and 1,000 quiet cycles have passed. The status
@@ -261,8 +300,12 @@ not counted. The planned value is 64.000 and the goal allows at most 64.0.
 Known gaps
 ----------
 
-The mutant check passes its bars, and four mutants of its draw survive. No test
-reaches them, for these reasons:
+The mutant check catches 30 of the 30 mutants drawn over all modules and 18 of
+the 20 in control logic. Two of them are caught by the ``engine_stop`` run:
+stream 25's overload event held high in every cycle, which a ``pclk`` of
+10.02 ns samples at a moving phase, and the FIR reporting idle while its
+accumulator is busy, which shows as ``STOPPED`` reading 1 and then 0 during an
+engine stop. The two survivors cannot be seen at the ports or registers:
 
 .. list-table::
    :header-rows: 1
@@ -271,29 +314,28 @@ reaches them, for these reasons:
    * - mutant
      - change
      - why no test sees it
-   * - 4
-     - stream 25's overload event held high every cycle
-     - its toggle flips every ``clk`` cycle and ``pclk`` is exactly ten ``clk``
-       periods, so every ``pclk`` edge samples the same value; only a ``pclk``
-       that is not a whole multiple of ``clk`` would show it
-   * - 23
-     - the FIR reports idle while its accumulator is still busy
-     - ``STOPPED`` rises a few ``clk`` cycles early, a pulse that the two-flop
-       synchronizer and APB polling cannot be relied on to see
    * - 94
-     - the core's coefficient gate ignores ``STOPPED``
-     - the APB side already refuses any commit unless its own view of
-       ``STOPPED`` is 1, so the core's check is a second line of defence
+     - the core's coefficient gate ignores ``STOPPED`` and refuses a commit
+       only while ``ENGINE_EN`` is set
+     - A commit leaves the APB side only when its view of ``STOPPED``, taken
+       about two ``pclk`` cycles before, is 1. With ``ENGINE_EN`` clear the
+       core's ``STOPPED`` is 0 only while a job runs, and a job starts only
+       with ``ENGINE_EN`` set. One ``CTRL`` write at most fits between that
+       view and the commit, so the core either has ``ENGINE_EN`` set, which
+       the gate refuses without ``STOPPED``, or is still stopped.
    * - 99
-     - bit 0 of a constant in the remodulator's count load
-     - from zero state no integrator can clip in the first cycle, so the count
-       returns to 0 before the wrong start value matters
+     - a job from zero state loads a clipped-cycle count of 1 in place of 0
+     - In the first remodulator cycle of such a job every integrator is 0, the
+       output bit is 1 and every sum is the input minus its feedback constant,
+       which cannot clip, so the count returns to 0 before it is used. The
+       mutant is equivalent, and its proof does not end within the check's
+       time.
 
-Three places in the RTL are reachable but not reached, which leaves coverage at
-99.63% of lines and 99.19% of branches. The clips of the FIR accumulator and of
-the half-band need a coefficient set with taps near full scale at one phase,
-which the shipped prototype never reaches, and the ``scan_mode`` bypass of the
-reset synchronizers needs a run with ``scan_mode`` high. No run does either yet.
+Coverage is 99.63% of lines and 99.39% of branches. The ``scan_mode`` bypass of
+the reset synchronizers is now reached by the ``scan_reset`` run. The clips of
+the FIR accumulator and of the half-band are still not reached, because they
+need a coefficient set with taps near full scale at one phase, which the
+shipped prototype never gives, and no run loads one.
 
 The scan chains, the four-state behaviour after reset and gate-level runs are
 not yet simulated, because the block is not yet routed.

@@ -21,6 +21,7 @@ FAST = Fraction(9001, 3)
 LAG = 384
 START = 1500
 MARGIN = 500
+OP_POLL = 0x0A
 
 # word placement, in cycles around the strobes of the word's group
 AFTER_IN = 600
@@ -87,6 +88,7 @@ class Run:
     expected: dict = field(default_factory=dict)
     real: dict = field(default_factory=dict)
     before_first: dict = field(default_factory=dict)
+    allowed: tuple = ()
 
     def strobes(self):
         events = {}
@@ -186,8 +188,9 @@ def settle(run):
             raise RuntimeError(f"{run.name}: outcome depends on the latencies ({timing})")
         if model.busy():
             raise RuntimeError(f"{run.name}: output not drained by cycle {end} ({timing})")
-        if model.hazards:
-            raise RuntimeError(f"{run.name}: {model.hazards[0]} ({timing})")
+        hazards = [h for h in model.hazards if h[1] not in run.allowed]
+        if hazards:
+            raise RuntimeError(f"{run.name}: {hazards[0]} ({timing})")
     return chosen
 
 
@@ -230,6 +233,11 @@ def write(cycle, address, data):
 
 def read(cycle, address, data=None):
     return (cycle, am.OP_READ, address, data)
+
+
+# a read whose data the bench judges by its own rules, because it depends on the block's latencies
+def poll(cycle, address):
+    return (cycle, OP_POLL, address, 0)
 
 
 def setup(streams, timeout=None, irq=0x1F, first=100):
@@ -513,6 +521,61 @@ def coef_access():
                expected={"trk_err": am.COMMIT_DROP_BIT}, real={s: (0, 8) for s in range(4)})
 
 
+def engine_stop():
+    stops = 8
+    stop = int(START + 1200 + (stops + 2) * FAST)
+    fs_in = {0: periodic(START, FAST, stop)}
+    fs_out = {0: periodic(START + 1200, FAST, stop)}
+    streams = [0, 1]
+    control = setup(mask(streams))
+
+    # ENGINE_EN falls after the first job of the frame has been stored and while the second is in
+    # the FIR, for every latency set, and rises again before the next fs_in strobe. The stops step by
+    # 7 cycles so that the polls meet the end of the job at different pclk phases.
+    for i in range(stops):
+        frame = fs_out[0][i]
+        control.append(write(frame + 850 + 7 * i, am.ADDR_CTRL, 0))
+        control += [poll(frame + 1000 + 7 * i + j, am.ADDR_STATUS) for j in range(15)]
+        if i < stops - 1:
+            control.append(write(frame + 1300, am.ADDR_CTRL, 1))
+
+    # a snapshot read still waiting when rst_n falls, since it is set up 10 to 20 cycles after its
+    # record and its answer takes about 30 cycles
+    low = next(t for t in fs_in[0] if t > fs_out[0][stops - 1]) + MARGIN
+    high = fs_out[0][stops] - MARGIN
+    control += [read(low - 24, am.ADDR_TRK, 0), (low, am.OP_RST_ASSERT, 0, 0),
+                (high, am.OP_RST_RELEASE, 0, 0), read(high + 400, am.ADDR_TRK, 0)]
+    control += closing(stop)
+
+    # the model reports every stop with a job in flight, and these sets show that the outcome holds
+    timings = tuple(replace(am.NOMINAL, result=r, back=b, config=c)
+                    for r in (62, 140) for b in (96, 200) for c in (20, 150))
+    return Run("engine_stop", "ENGINE_EN is cleared in eight frames while the second of two jobs is in "
+               "the FIR, with STATUS polled back to back across the end of that job, and set again "
+               "before the next frame. A TRK_IN read is then still waiting for its snapshot when rst_n "
+               "falls.", fs_in, fs_out, control, stop, sources=tuple(streams), drain=6000,
+               timings=timings, allowed=("engine stopped with jobs in flight",))
+
+
+def scan_reset():
+    stop = START + 12 * 3000
+    fs_in = {0: periodic(START, FAST, stop)}
+    fs_out = {0: periodic(START + 1200, FAST, stop)}
+    control = setup(mask(range(4)))
+
+    # one rst_n pulse in a quiet stretch, with a word and a read in the first cycle after release
+    quiet = fs_out[0][5] + 300
+    pulse = quiet + 4000
+    control += [(pulse - 200, am.OP_RST_ASSERT, 0, 0), (pulse, am.OP_RST_RELEASE, 0, 0),
+                read(pulse + 1, am.ADDR_LAG, LAG)]
+    control += closing(stop)
+    return Run("scan_reset", "Four streams of one group run in short frames, and rst_n is pulsed alone "
+               "in a quiet stretch with a stream word and an APB read in the first cycle after release. "
+               "The bench runs it with scan_mode high.", fs_in, fs_out, control, stop,
+               sources=tuple(range(4)), blanks=((quiet - 3500, pulse + 1200),),
+               extra_words=((pulse, 2, 0x0F0F),))
+
+
 def long_stall():
     stop = START + 26 * 5000
     fs_in, fs_out = short_groups(stop, (0, 1))
@@ -534,7 +597,7 @@ def long_stall():
 
 
 RUNS = (workload, fill_late, tracker_errors, overload, backpressure, reset_core, reset_apb,
-        coef_access, long_stall)
+        coef_access, long_stall, engine_stop, scan_reset)
 
 
 # files
@@ -601,9 +664,10 @@ def write_readme(rows):
         "Every run is simulated with five sets of block latencies, with 8 to 450 cycles from an",
         "``fs_out`` strobe to its jobs and 78 to 200 cycles from a job's last tap group to its",
         "output word, and the generator stops when an expected word, status bit or register read",
-        "would depend on them. The first pulse of ``reset_core`` is the exception. It is aimed at",
-        "a state store and holds for a block that is no faster than the nominal latencies of the",
-        "model, 62 and 96 cycles.",
+        "would depend on them. Two runs use sets of their own. The first pulse of ``reset_core``",
+        "is aimed at a state store and holds for a block that is no faster than the nominal",
+        "latencies of the model, 62 and 96 cycles. The engine stops of ``engine_stop`` fall while",
+        "a job is in the FIR and hold for 62 to 140 cycles from an ``fs_out`` strobe to its jobs.",
         "",
         "Runs",
         "----",

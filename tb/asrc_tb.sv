@@ -3,7 +3,6 @@
 module asrc_tb;
 
   localparam int D = 2;
-  localparam int RELEASE_EDGES = 2 + D;
   localparam int STREAMS = 32;
   localparam int COEF_LINES = 8192;
   localparam int STROBE_DEPTH = 65536;
@@ -16,7 +15,6 @@ module asrc_tb;
   localparam longint DRAIN_CYCLES = 100000;
   localparam longint QUIET_CYCLES = 1000;
   localparam longint IRQ_GAP_CYCLES = 400;
-  localparam real PCLK_PERIOD = 10.0;
   localparam real RESET_WIDTH = 100.0;
   localparam real MIN_RESET_WIDTH = 40.0;
   localparam real SETTLE_TIME = 200.0;
@@ -59,6 +57,7 @@ module asrc_tb;
   localparam logic [7:0] OP_READY_HIGH = 8'h07;
   localparam logic [7:0] OP_READY_RANDOM = 8'h08;
   localparam logic [7:0] OP_READ = 8'h09;
+  localparam logic [7:0] OP_POLL = 8'h0A;
   localparam logic [7:0] OP_END = 8'hff;
 
   typedef enum int {
@@ -101,6 +100,7 @@ module asrc_tb;
   logic         apb_pslverr;
   logic         irq;
   logic [15:0]  scan_out;
+  logic         scan_mode = 1'b0;
 
   asrc dut (
     .clk         (clk),
@@ -108,7 +108,7 @@ module asrc_tb;
     .pclk        (pclk),
     .presetn     (presetn),
     .scan_en     (1'b0),
-    .scan_mode   (1'b0),
+    .scan_mode   (scan_mode),
     .scan_in     (16'h0000),
     .scan_out    (scan_out),
     .s_valid     (s_valid),
@@ -166,7 +166,10 @@ module asrc_tb;
   // case files
   string        test_name = "";
   real          period_ns = 1.0;
+  real          pclk_period = 10.0;
+  int           release_edges = 2 + D;
   int           seed = 1;
+  int           scan_setting = 0;
   logic [32:0]  coef_lines [COEF_LINES];
   logic [47:0]  strobe_lines [STROBE_DEPTH];
   logic [167:0] word_lines [WORD_DEPTH];
@@ -216,6 +219,7 @@ module asrc_tb;
   bit           apb_armed = 1'b0;
   int           core_edges = 0;
   int           apb_edges = 0;
+  bit           apb_held = 1'b0;
 
   // register view
   logic [31:0]  shadow [1024];
@@ -327,7 +331,7 @@ module asrc_tb;
   // state of the core as the apb side must see it
   function automatic core_t core_state(input real now);
     if (!rst_n) return (now - core_fall_time >= MIN_RESET_WIDTH) ? CORE_DOWN : CORE_UNSURE;
-    if (now - core_release_time < RELEASE_EDGES * period_ns) return CORE_DOWN;
+    if (now - core_release_time < release_edges * period_ns) return CORE_DOWN;
     if (!presetn) return CORE_UNSURE;
     if (core_ready_seen) return CORE_UP;
     if (now - core_release_time >= SETTLE_TIME && now - apb_release_time >= SETTLE_TIME) return CORE_UP;
@@ -395,7 +399,9 @@ module asrc_tb;
     next_pwrite = write;
     next_paddr = address;
     next_pwdata = write ? wdata : 32'h0;
-    @(posedge pclk);
+
+    // a request made between the falling and the rising edge reaches the pins one cycle later
+    do @(posedge pclk); while (!apb_psel);
     next_penable = 1'b1;
     forever begin
       @(posedge pclk);
@@ -419,6 +425,10 @@ module asrc_tb;
         && setup_time - apb_release_time >= SETTLE_TIME && !value[0])
       fail("STATUS.CORE_READY still 0 long after both resets were released");
     if (value[0] && rst_n && setup_time > core_release_time && setup_time > apb_release_time) core_ready_seen = 1'b1;
+
+    // with ENGINE_EN clear no job can start, so a core once stopped stays stopped until a reset
+    if (stopped_seen && !value[1])
+      fail("STATUS.STOPPED fell back to 0 while CTRL.ENGINE_EN stayed clear");
     if (value[0] && value[1] && known[slot(REG_CTRL)] && !engine_enable
         && setup_time - engine_change_time >= ENGINE_SETTLE)
       stopped_seen = 1'b1;
@@ -444,7 +454,7 @@ module asrc_tb;
     setup_time = $realtime;
     expected = expected_outcome(kind, setup_time);
     waits_allowed = kind == KIND_SNAPSHOT || kind == KIND_COEF_READ || kind == KIND_COMMIT || !presetn
-                 || setup_time - apb_release_time < (RELEASE_EDGES + 1) * PCLK_PERIOD
+                 || setup_time - apb_release_time < (release_edges + 1) * pclk_period
                  || (kind == KIND_COEF_WRITE && setup_time - commit_time < COMMIT_SETTLE);
     what = {operation(write), " of ", register_name(address)};
 
@@ -460,6 +470,12 @@ module asrc_tb;
       if ($realtime - core_fall_time >= MIN_RESET_WIDTH) expected = EXPECT_ERROR;
       else if (expected == EXPECT_OK) expected = EXPECT_EITHER;
     end
+
+    // the apb side sees a core reset within three pclk cycles and then ends any access that waits on the core
+    if (core_fall_time > setup_time && !apb_reset_during && presetn
+        && $realtime - core_fall_time > 4 * pclk_period + period_ns)
+      fail($sformatf("%s still waiting %0.1f ns after rst_n fell", what, $realtime - core_fall_time));
+
     // a staging write held behind a commit ends with PSLVERR once the core reset is seen
     if (kind == KIND_COEF_WRITE && core_fall_time > commit_time && setup_time - commit_time < COMMIT_SETTLE)
       expected = EXPECT_EITHER;
@@ -605,7 +621,7 @@ module asrc_tb;
     apb_fall_time = $realtime;
     apb_armed = 1'b1;
     reset_shadows();
-    #(0.3 * PCLK_PERIOD);
+    #(0.3 * pclk_period);
     if (!presetn && apb_pready) fail("apb_pready not low right after presetn fell");
   end
 
@@ -613,22 +629,29 @@ module asrc_tb;
 
   // reset gating, sampled at every edge of the port clock
   always @(posedge clk) begin
-    if (core_armed && (!rst_n || core_edges < RELEASE_EDGES)) begin
+    if (core_armed && (!rst_n || core_edges < release_edges)) begin
       if (s_ready) fail({"s_ready high ", reset_phase(rst_n, "rst_n")});
       if (m_valid) fail({"m_valid high ", reset_phase(rst_n, "rst_n")});
     end
+    if (core_armed && rst_n && core_edges == release_edges && !s_ready)
+      fail($sformatf("s_ready still low %0d edges after rst_n release", release_edges + 1));
     if (!rst_n) core_edges = 0;
-    else if (core_edges < RELEASE_EDGES) core_edges++;
+    else if (core_edges <= release_edges) core_edges++;
     if (core_armed && !running && m_valid) fail("m_valid high before the first frame strobe");
     if (!running && $realtime > PREAMBLE_LIMIT) fail("watchdog: preamble not finished after 1 ms");
     if (running && cycle > last_activity + DRAIN_CYCLES + 50000) fail($sformatf("watchdog: cycle %0d", cycle));
   end
 
   always @(posedge pclk) begin
-    if (apb_armed && (!presetn || apb_edges < RELEASE_EDGES) && apb_pready)
+    if (apb_armed && (!presetn || apb_edges < release_edges) && apb_pready)
       fail({"apb_pready high ", reset_phase(presetn, "presetn")});
+    // an access held over the release is decoded at the first edge after it
+    if (apb_armed && presetn && apb_edges == release_edges + 1 && apb_held && !apb_pready)
+      fail($sformatf("apb_pready still low %0d edges after presetn release", release_edges + 2));
+    apb_held = apb_psel && apb_edges == release_edges
+            && access_kind(apb_pwrite, apb_paddr) inside {KIND_PLAIN, KIND_UNLISTED, KIND_READ_ONLY_WRITE};
     if (!presetn) apb_edges = 0;
-    else if (apb_edges < RELEASE_EDGES) apb_edges++;
+    else if (apb_edges <= release_edges + 1) apb_edges++;
 
     // irq against IRQ_EN
     if (!presetn || irq_enable() == 0) begin
@@ -701,7 +724,7 @@ module asrc_tb;
         control_count = i;
         break;
       end
-      if (control_lines[i][55:48] == 8'h00 || control_lines[i][55:48] > OP_READ)
+      if (control_lines[i][55:48] == 8'h00 || control_lines[i][55:48] > OP_POLL)
         fail($sformatf("%scontrol.hex: record %0d has unknown op %02h", folder, i, control_lines[i][55:48]));
       if (control_lines[i][47:44] != 0) fail($sformatf("%scontrol.hex: record %0d address beyond 12 bits", folder, i));
       if (i > 0 && control_lines[i][87:56] < control_lines[i - 1][87:56])
@@ -814,7 +837,7 @@ module asrc_tb;
     logic [7:0] op;
     while (clk_record < control_count) begin
       op = control_lines[clk_record][55:48];
-      if (op != OP_WRITE && op != OP_READ) begin
+      if (!(op inside {OP_WRITE, OP_READ, OP_POLL})) begin
         if (longint'(control_lines[clk_record][87:56]) > cycle) break;
         case (op)
           OP_CORE_RESET:   drive_core_reset(1'b0);
@@ -901,7 +924,7 @@ module asrc_tb;
       apb_call(1'b1, address, data, value, error);
     end else begin
       apb_call(1'b0, address, 32'h0, value, error);
-      if (!error && value != data)
+      if (op == OP_READ && !error && value != data)
         fail($sformatf("control record %0d at cycle %0d: %s reads 0x%08h, model 0x%08h", index,
                        control_lines[index][87:56], register_name(address), value, data));
     end
@@ -911,7 +934,7 @@ module asrc_tb;
     int index;
     index = 0;
     forever begin
-      while (index < control_count && control_lines[index][55:48] != OP_WRITE && control_lines[index][55:48] != OP_READ)
+      while (index < control_count && !(control_lines[index][55:48] inside {OP_WRITE, OP_READ, OP_POLL}))
         index++;
       if (index < control_count && cycle >= longint'(control_lines[index][87:56])) begin
         apb_record(index);
@@ -939,7 +962,7 @@ module asrc_tb;
     do begin
       @(posedge clk);
       waited++;
-      if (waited > RELEASE_EDGES + 12) fail("s_ready did not rise after rst_n release");
+      if (waited > release_edges + 12) fail("s_ready did not rise after rst_n release");
     end while (!s_ready);
     next_valid = 1'b0;
   endtask
@@ -1160,6 +1183,14 @@ module asrc_tb;
     if (!$value$plusargs("test=%s", test_name)) fail("no +test=NAME given");
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("pclk_ns=%f", pclk_period));
+
+    // the reset synchronizers are bypassed, so each reset tree follows its pin
+    void'($value$plusargs("scan_mode=%d", scan_setting));
+    if (scan_setting != 0) begin
+      scan_mode = 1'b1;
+      release_edges = D;
+    end
     lfsr = 16'(seed) == 0 ? 16'h0001 : 16'(seed);
     build_map();
     reset_shadows();
@@ -1171,7 +1202,7 @@ module asrc_tb;
       begin
         #(3.87 * period_ns);
         pclk = 1'b1;
-        forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+        forever #(pclk_period / 2.0) pclk = ~pclk;
       end
     join_none
 

@@ -16,7 +16,7 @@ export NETLIST
 export SDC
 
 .PHONY: all synth tech floorplan pdn scan place cts route eco final views signoff checks check-clock check-clock-final \
-  check-floorplan-final check-slvt image ci ci-flow check-floorplan clean-flow FORCE
+  check-floorplan-final check-slvt check-scan check-reset check-reset-final image ci ci-flow check-floorplan clean-flow FORCE
 all: place
 
 # each stage depends on a stamp that holds the hashes of its inputs, rewritten only when a hash
@@ -122,7 +122,16 @@ signoff: views
 	signoff run signoff/asrc.toml -j 8 --out build/signoff/asrc || true
 	$(MAKE) -k checks
 
-checks: check-clock-final check-floorplan-final check-slvt
+checks: check-clock-final check-floorplan-final check-slvt check-scan check-reset check-reset-final
+
+# scan shift through every chain of the final database, and four-state runs after reset on the
+# synthesized and the final netlists, all in icarus
+check-scan: $(BUILD)/8_final.odb
+	ODB=$< CHECK_DIR=build/checks/scan python3 flow/scripts/gate_sim.py scan
+check-reset: $(NETLIST)
+	CHECK_DIR=build/checks/reset python3 flow/scripts/gate_sim.py reset
+check-reset-final: $(BUILD)/8_final.odb
+	ODB=$< CHECK_DIR=build/checks/reset_final python3 flow/scripts/gate_sim.py reset
 
 check-floorplan-final: $(BUILD)/8_final.odb
 	ODB=$(BUILD)/8_final.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan_8.log flow/scripts/check_floorplan.tcl

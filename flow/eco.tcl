@@ -10,6 +10,15 @@ source $::env(TECH_DIR)/layers.tcl
 source $::env(TECH_DIR)/cells.tcl
 unset_case_analysis [get_ports scan_en]
 
+# verilog keeps instances and nets in one name space, so a net named like an instance is renamed
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    puts "net [$net getName] renamed [$net getName]_net"
+    $net rename [$net getName]_net
+  }
+}
+
 # timing on extracted parasitics of the routed database
 # extraction runs in a session of its own, because it drops the router's patches from the database
 # that it works on

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(TECH_DIR)/dont_use.tcl
 source $::env(TECH_DIR)/layers.tcl
+source $::env(TECH_DIR)/wire_rc.tcl
 source $::env(TECH_DIR)/cells.tcl
 unset_case_analysis [get_ports scan_en]
 
@@ -29,10 +30,13 @@ set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts [format "routed worst slack: setup %.1f ps, hold %.1f ps" [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
+  [sta::max_fanout_violation_count]}]
+puts "slew, capacitance and fanout violations: $electrical"
 
 # one repair round on the routed wires, only where something fails
 # the router then reconnects only the nets whose pins changed or moved
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < 0 || $electrical > 0} {
   global_route -start_incremental
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 5

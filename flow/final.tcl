@@ -31,14 +31,19 @@ read_db $::env(BUILD_DIR)/7_eco.odb
 
 # fill
 # decap cells are left out, because after routing they can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# each threshold flavor has its own implant, so each takes fillers of its own flavor
+set fillers {}
+foreach flavor {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
 global_connect
 check_placement
 
 # database, netlist and abstract
 write_db $out/8_final.odb
 write_def $out/8_final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} $out/8_final.v
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $out/8_final.v
 write_abstract_lef -bloat_occupied_layers $out/8_final.lef
 
 # parasitics

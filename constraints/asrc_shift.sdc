@@ -56,10 +56,10 @@ set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 set_output_delay {*}$apb_clock -max 4500 $apb_outputs
 
-# resets stay asynchronous with the synchronizers bypassed, and are bounded
-# as in functional mode
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# the tester holds both resets off while the chains shift, so the paths from the
+# reset pins, which reach the handshake outputs directly with the synchronizers
+# bypassed, do not occur in this mode
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # no chain crosses between clk and pclk, so the functional crossings keep
 # their functional bound

@@ -34,14 +34,16 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
   [sta::max_fanout_violation_count]}]
 puts "slew, capacitance and fanout violations: $electrical"
 
-# one repair round on the routed wires, only where something fails
+# one repair round on the routed wires, only where something fails or hold is within its margin
+# sign-off read port hold paths up to 10 ps worse than this view on route-1, so hold keeps 15 ps here
 # the router then reconnects only the nets whose pins changed or moved
-if {$setup < 0 || $hold < 0 || $electrical > 0} {
+set hold_margin 15
+if {$setup < 0 || $hold < $hold_margin * 1e-12 || $electrical > 0} {
   global_route -start_incremental
-  repair_design -slew_margin 5 -cap_margin 5
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 5
   unset_dont_use $hold_buffers
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin $hold_margin
   set_dont_use $hold_buffers
   detailed_placement
   check_placement

@@ -176,4 +176,7 @@ $(BUILD)/5_place.def: $(BUILD)/5_place.odb
 	echo "read_db $<; write_def $@" | openroad -no_init -no_splash -exit
 runs/asrc_place.png: $(BUILD)/5_place.def flow/scripts/layout_png.py
 	klayout -zz -rd def_file=$< -rd png_file=$@ -r flow/scripts/layout_png.py
-image: runs/asrc_place.png
+runs/asrc_route.png: $(BUILD)/8_final.odb flow/scripts/layout_png.py
+	klayout -zz -rd def_file=$(BUILD)/8_final.def -rd png_file=$@ -rd layers="M4.OBS M5 M6 M7" \
+	  -r flow/scripts/layout_png.py
+image: runs/asrc_place.png runs/asrc_route.png

@@ -548,7 +548,9 @@ macros, and the height follows from the utilization. Data flows west to east.
        west of them near the strobes
 
 Macros use orientations R0 and MY only, so their M4 pins stay on track, and
-face their logic. They block M1 to M4, so M5 to M7 route over them. Signals use
+face their logic. Macros stacked in one column stand 2.16 um apart, because
+the lowest output pin of a macro lies 48 nm above its edge, and a route to it
+breaks M4 spacing to an abutted macro below. They block M1 to M4, so M5 to M7 route over them. Signals use
 M1 to M7 and the power grid M8 and M9.
 
 Clocking

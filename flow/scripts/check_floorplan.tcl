@@ -26,6 +26,7 @@ if {$aspect < 1.0 || $aspect > 1.3} {
   pass [format "core %.2f x %.2f um, aspect %.3f" $core_w $core_h $aspect]
 }
 
+# areas, fillers aside, since they only take up what the other cells leave
 set macros {}
 set macro_area 0.0
 set cell_area 0.0
@@ -35,7 +36,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
-  } else {
+  } elseif {[$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
   }
 }

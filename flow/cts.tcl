@@ -85,25 +85,24 @@ foreach iterm [$clk_net getITerms] {
   }
 }
 set trunk [add_buffer clk_root $clock_root_buffer 4.0 3.0 $clk_net]
-set middle [add_buffer clk_trunk $clock_root_buffer [expr {(4.0 + $centre_x) / 2}] [expr {(3.0 + $centre_y) / 2}] $trunk]
-set core [add_buffer clk_core $clock_root_buffer $centre_x $centre_y $middle]
+set core [add_buffer clk_core $clock_root_buffer $centre_x $centre_y $trunk]
 foreach iterm $registers {
   $iterm disconnect
   $iterm connect $core
 }
 
-# the gates wait on the trunk until the register tree is built, and are then hung on it, because
-# the tree builder counts a gate as a plain sink and puts its own tree on top
+# the gates wait on a buffer of their own beside the pin until the trees are built and timed, so
+# that neither the trunk nor the register tree carries them then
+set park [add_buffer clk_park $clock_root_buffer 6.0 6.0 $clk_net]
 foreach iterm $gates {
   $iterm disconnect
-  $iterm connect $middle
+  $iterm connect $park
 }
 
-# trunk at double width and spacing
-create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
-foreach net [list $trunk $middle] {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
+# one trunk stage at double width and spacing on every clock layer, because the router keeps
+# it on m4 and m5 when only m6 and m7 are widened
+create_ndr -name clock_trunk -width {M4 *2 M5 *2 M6 *2 M7 *2} -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
+assign_ndr -ndr clock_trunk -net [$trunk getName]
 detailed_placement
 
 # balanced trees below the trunk and on pclk
@@ -114,7 +113,23 @@ foreach inst [$block getInsts] {
   }
 }
 clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 60 -apply_ndr none
+
+# the tree builder puts a root buffer between the trunk end and the register tree, and one between
+# the fir gate and its tree; both only add a stage, so they are removed
+set roots [get_cells -of_objects [get_pins -of_objects [get_nets clk_core] -filter "direction == input"]]
+set fir_net [get_nets -of_objects [get_pins u_fir.u_gate.u_icg/GCLK]]
+lappend roots {*}[get_cells -of_objects [get_pins -of_objects $fir_net -filter "direction == input"]]
+if {[llength $roots] != 2} {
+  error "expected two root buffers, found [llength $roots]"
+}
+
+# remove_buffers strips every buffer when its argument matches nothing, so it is given one
+# instance at a time
+foreach root $roots {
+  remove_buffers $root
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
@@ -149,10 +164,10 @@ proc mean_arrival {iterms} {
   return [expr {$sum / [llength $iterms]}]
 }
 
-# trunk and register tree nets with the time the clock leaves their buffer
+# register tree nets, from the trunk end down, with the time the clock leaves their buffer
 set tree {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_*clk_core* [$inst getName]] || [$inst getName] in {clk_root clk_trunk clk_core}} {
+  if {[string match clkbuf_*clk_core* [$inst getName]] || [$inst getName] eq "clk_core"} {
     lappend tree [list [driven_net $inst] [late_arrival [$inst findITerm Y]] [$inst getLocation]]
   }
 }
@@ -184,6 +199,9 @@ foreach iterm $gates {
   set depth [expr {[mean_arrival [sinks_of [driven_net [$iterm getInst]]]] - [late_arrival $iterm]}]
   hang_on_tree $iterm [expr {$register_mean - $depth}]
 }
+
+odb::dbInst_destroy [$block findInst clk_park]
+odb::dbNet_destroy $park
 
 # srams lead the registers by 35 ps at the slow corner, so the macros' input hold needs few buffers
 # facing macros have their clock pins side by side at the end of their channel, where no register

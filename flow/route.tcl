@@ -11,6 +11,11 @@ source $::env(TECH_DIR)/wire_rc.tcl
 source $::env(TECH_DIR)/cells.tcl
 unset_case_analysis [get_ports scan_en]
 
+# clock nets on m6 and m7 only
+# left the m4 to m7 range, the router keeps the trunk and the tree on m4 and m5, where a wire has about
+# 1.6 times the resistance
+set_routing_layers -signal M2-M7 -clock M6-M7
+
 # global route
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3

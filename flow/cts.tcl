@@ -30,7 +30,8 @@ proc add_buffer {name master x y input} {
   if {$input ne ""} {
     [$inst findITerm A] connect $input
   }
-  set output [odb::dbNet_create $::block $name]
+  # verilog keeps instances and nets in one name space, so the net takes a suffix
+  set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
@@ -117,7 +118,7 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $clock_buffers -root_
 
 # the tree builder puts a root buffer between the trunk end and the register tree, and one between
 # the fir gate and its tree; both only add a stage, so they are removed
-set roots [get_cells -of_objects [get_pins -of_objects [get_nets clk_core] -filter "direction == input"]]
+set roots [get_cells -of_objects [get_pins -of_objects [get_nets clk_core_net] -filter "direction == input"]]
 set fir_net [get_nets -of_objects [get_pins u_fir.u_gate.u_icg/GCLK]]
 lappend roots {*}[get_cells -of_objects [get_pins -of_objects $fir_net -filter "direction == input"]]
 if {[llength $roots] != 2} {

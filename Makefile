@@ -39,6 +39,8 @@ $(STAMPS)/tech.hash: FORCE flow/tech.tcl
 $(TECH)/corners.tcl: $(STAMPS)/tech.hash
 	$(OPENROAD) flow/tech.tcl
 tech: $(TECH)/corners.tcl
+TECH_FILES = $(addprefix $(TECH)/,corners.tcl layers.tcl wire_rc.tcl cells.tcl dont_use.tcl vt.tcl)
+$(filter-out $(TECH)/corners.tcl,$(TECH_FILES)): $(TECH)/corners.tcl ;
 
 # floorplan, power grid, scan and placement
 $(STAMPS)/floorplan.hash: FORCE flow/floorplan.tcl $(NETLIST)
@@ -60,27 +62,27 @@ $(BUILD)/4_scan.odb: $(STAMPS)/scan.hash
 	$(OPENROAD) -log $(BUILD)/logs/4_scan.log flow/scan.tcl
 scan: $(BUILD)/4_scan.odb
 
-$(STAMPS)/place.hash: FORCE flow/place.tcl $(BUILD)/4_scan.odb $(SDC) $(TECH)/corners.tcl
+$(STAMPS)/place.hash: FORCE flow/place.tcl $(BUILD)/4_scan.odb $(SDC) $(TECH_FILES)
 	$(stamp)
 $(BUILD)/5_place.odb: $(STAMPS)/place.hash
 	$(OPENROAD) -log $(BUILD)/logs/5_place.log flow/place.tcl
 place: $(BUILD)/5_place.odb
 
 # clock tree, routing and final
-$(STAMPS)/cts.hash: FORCE flow/cts.tcl $(BUILD)/5_place.odb $(SDC) $(TECH)/corners.tcl
+$(STAMPS)/cts.hash: FORCE flow/cts.tcl $(BUILD)/5_place.odb $(SDC) $(TECH_FILES)
 	$(stamp)
 $(BUILD)/6_cts.odb: $(STAMPS)/cts.hash
 	$(OPENROAD) -log $(BUILD)/logs/6_cts.log flow/cts.tcl
 cts: $(BUILD)/6_cts.odb
 
-$(STAMPS)/route.hash: FORCE flow/route.tcl $(BUILD)/6_cts.odb
+$(STAMPS)/route.hash: FORCE flow/route.tcl $(BUILD)/6_cts.odb $(SDC) $(TECH_FILES)
 	$(stamp)
 $(BUILD)/7_route.odb: $(STAMPS)/route.hash
 	$(OPENROAD8) -log $(BUILD)/logs/7_route.log flow/route.tcl
 route: $(BUILD)/7_route.odb
 
 # eco on the routed database, with the routed parasitics extracted in a session of their own
-$(STAMPS)/eco.hash: FORCE flow/eco.tcl flow/extract.tcl $(BUILD)/7_route.odb $(SDC)
+$(STAMPS)/eco.hash: FORCE flow/eco.tcl flow/extract.tcl $(BUILD)/7_route.odb $(SDC) $(TECH_FILES)
 	$(stamp)
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.hash
 	ODB=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef $(OPENROAD8) -log $(BUILD)/logs/7_extract.log flow/extract.tcl
@@ -94,7 +96,7 @@ $(BUILD)/8_final.sdc: $(SDC)
 	sed 's/^set_driving_cell \(.*\) \[all_inputs\]$$/set_driving_cell \1 [all_inputs -no_clocks]/' $< > $@
 	grep -q 'all_inputs -no_clocks' $@
 
-$(STAMPS)/final.hash: FORCE flow/final.tcl $(BUILD)/7_eco.odb $(BUILD)/8_final.sdc
+$(STAMPS)/final.hash: FORCE flow/final.tcl $(BUILD)/7_eco.odb $(BUILD)/8_final.sdc $(TECH_FILES)
 	$(stamp)
 $(BUILD)/8_final.odb: $(STAMPS)/final.hash
 	$(OPENROAD) -log $(BUILD)/logs/8_final.log flow/final.tcl

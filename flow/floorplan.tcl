@@ -65,7 +65,7 @@ set coef_channel 24.0
 set column_gap 12.96
 set ring_column_w [expr {2 * $ring_w + $ring_channel}]
 set coef_row_w [expr {4 * $coef_w + 2 * $coef_channel}]
-set min_h [expr {max(2 * $ring_h + 21.6, $coef_h + 2 * $state_h + 10.8)}]
+set min_h [expr {max(2 * $ring_h + 23.76, $coef_h + 2 * $state_h + 15.12)}]
 
 # the width follows the macro rows and the height the utilization, with any extra width between the
 # ring column and the north row; sizes snap to 0.432 um across and 2.16 um up, so sites, M4 tracks and
@@ -95,10 +95,14 @@ source $platform/openRoad/make_tracks.tcl
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (aspect %.3f)" \
   $cell_area $macro_area $core_w $core_h $aspect]
 
+# stacked macros stand apart, because the lowest output pins lie 48 nm above a macro's edge, and
+# with the macros abutted the router left spacing markers between those pins and the macro below
+set stack_gap 2.16
+
 # west column, ring pairs facing into their channel
 set top [expr {$core_y0 + $core_h}]
 foreach pair {0 1} {
-  set y [expr {$top - ($pair + 1) * $ring_h}]
+  set y [expr {$top - ($pair + 1) * $ring_h - $pair * $stack_gap}]
   place_macro -macro_name [[lindex $ring [expr {2 * $pair}]] getName] \
     -location [list $core_x0 $y] -orientation MY
   place_macro -macro_name [[lindex $ring [expr {2 * $pair + 1}]] getName] \
@@ -119,7 +123,7 @@ foreach pair {0 1} {
 # east edge, state macros below the north row with pins west
 set state_x [expr {$core_x0 + $core_w - $state_w}]
 foreach index {0 1} {
-  set y [expr {$coef_y - ($index + 1) * $state_h}]
+  set y [expr {$coef_y - ($index + 1) * ($state_h + $stack_gap)}]
   place_macro -macro_name [[lindex $state $index] getName] -location [list $state_x $y] -orientation R0
 }
 
@@ -163,11 +167,11 @@ set strobes {}
 foreach group [bus "" 8] {
   lappend strobes fs_in$group fs_out$group
 }
-set ring_bottom [expr {$top - 2 * $ring_h - $halo}]
+set ring_bottom [expr {$top - 2 * $ring_h - $stack_gap - $halo}]
 spread west [expr {$core_y0 + 2.0}] $ring_bottom \
   [concat $strobes s_valid s_ready [bus s_stream 5] [bus s_data 128]]
 
-set state_bottom [expr {$coef_y - 2 * $state_h - $halo}]
+set state_bottom [expr {$coef_y - 2 * ($state_h + $stack_gap) - $halo}]
 spread east [expr {$core_y0 + 2.0}] $state_bottom [concat m_valid m_ready [bus m_stream 5] [bus m_data 64]]
 
 # the clock root sits in the free southwest corner beside its pin

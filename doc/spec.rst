@@ -127,6 +127,14 @@ word ``w = W[11:7]`` of the stream, after which ``W`` grows by 128. Ring word
 bit ``b`` of the word at position ``128w + b``. The ring therefore holds the
 newest 4,096 bits of each stream.
 
+The ring macros power up undefined and keep their words through ``rst_n``, so
+after every ``rst_n`` the input unit writes zeros to all 256 addresses of the
+four macros, in cycles when the ring is neither read nor written. The sweep
+ends about 257 cycles after the reset ends, long before a stream can start. A
+ring word that its stream has not written since the last ``rst_n`` therefore
+holds zero bits, which read as −1. A window moved back by a change of ``LAG``
+can reach such words.
+
 A stream that is enabled waits for its start. At the first ``fs_in`` strobe of
 its group after which the frame count ``k`` is even, ``W`` and ``W0`` are set to
 ``64k`` and the stream is filling. Starting only on even frames keeps ``W`` a

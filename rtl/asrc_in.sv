@@ -146,13 +146,34 @@ module asrc_in (
     end
   end
 
+  // ring clear after reset
+  // the ring macros power up undefined and keep their words through rst_n, but a window moved
+  // before W0 by a LAG change reads words that its stream has not written since reset, and these
+  // must read as zero bits. the sweep yields to every read and input word, and its 256 writes
+  // end long before a stream can start.
+  logic       clearing;
+  logic [7:0] clear_addr;
+  logic       clear_write;
+
+  assign clear_write = clearing && !hold_valid && !word_valid && !(|ring_read_en);
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      clearing   <= 1'b1;
+      clear_addr <= 8'd0;
+    end else if (clear_write) begin
+      clearing   <= clear_addr != 8'd255;
+      clear_addr <= clear_addr + 8'd1;
+    end
+  end
+
   // ring ports, reads first
   logic [3:0] write_macro;
   logic [7:0] write_addr;
 
-  assign write_macro = hold_valid ? hold_macro : (word_try ? word_macro : 4'b0000);
-  assign write_addr  = hold_valid ? hold_addr : word_addr;
-  assign ring_wdata  = hold_valid ? hold_data : word_data;
+  assign write_macro = hold_valid ? hold_macro : (word_try ? word_macro : {4{clear_write}});
+  assign write_addr  = hold_valid ? hold_addr : (clear_write ? clear_addr : word_addr);
+  assign ring_wdata  = (hold_valid ? hold_data : word_data) & {128{!clear_write}};
 
   for (genvar m = 0; m < 4; m++) begin : g_macro
     assign ring_ce[m]   = ring_read_en[m] || write_macro[m];

@@ -989,6 +989,49 @@ module asrc_tb;
     if (value != 32'h0000_0003) fail($sformatf("STATUS is 0x%08h after reset, 0x00000003 expected", value));
   endtask
 
+  // every ring word of every stream is written with ones before the rst_n pulse of cut_commit, so a
+  // window that reaches words not written since that reset reads ones instead of the zeros of the model
+  task automatic soil_rings();
+    bit accepted;
+    apb_write(REG_STREAM_EN, 32'hffff_ffff);
+    apb_write(REG_CTRL, 32'h1);
+    #(ENGINE_SETTLE);
+
+    // three input strobes, so every group passes an even frame count and its streams start
+    @(posedge clk);
+    #(0.3 * period_ns);
+    for (int i = 0; i < 3; i++) begin
+      next_fs_in = 8'hff;
+      @(posedge clk);
+      #(0.3 * period_ns);
+      next_fs_in = 8'h00;
+      repeat (63) @(posedge clk);
+      #(0.3 * period_ns);
+    end
+
+    // one word of ones for each ring word, s_ready read mid-cycle ahead of the edge that samples it
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int w = 0; w < 32; w++) begin
+        next_valid = 1'b1;
+        next_stream = 5'(s);
+        next_data = '1;
+        do begin
+          accepted = s_ready;
+          @(posedge clk);
+          #(0.3 * period_ns);
+        end while (!accepted);
+      end
+    end
+    next_valid = 1'b0;
+    next_data = '0;
+    next_stream = '0;
+
+    apb_write(REG_CTRL, 32'h0);
+    apb_write(REG_STREAM_EN, 32'h0);
+    #(ENGINE_SETTLE);
+    wait_core_ready();
+  endtask
+
   // the staging write behind a commit cut by rst_n ends with PSLVERR, and the word is written again
   task automatic cut_commit();
     logic [31:0] unused;
@@ -1111,6 +1154,7 @@ module asrc_tb;
       apb_write(REG_COEF_ADDR, 32'(word));
       for (int i = 0; i < 8; i++) expect_read(REG_COEF_READ + 12'(4 * i), coef_lines[8 * word + i][31:0]);
     end
+    soil_rings();
     cut_commit();
     refused_read();
     apb_write(REG_COEF_ADDR, 32'h0);

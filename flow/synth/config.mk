@@ -21,7 +21,9 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # mapping
 export SYNTH_SCRIPT       = $(PROJECT_DIR)/flow/synth/synth.tcl
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS         = -noabc
+# state registers keep the RTL's encoding, because a one-hot recoding of the divider's owner
+# register left sign-off unable to match its registers to the RTL
+export SYNTH_ARGS         = -noabc -nofsm
 export ADDER_MAP_FILE     =
 # the area script maps for delay despite its name, and leaves far shorter
 # paths than the speed script, for a tenth more cells

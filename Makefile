@@ -16,7 +16,8 @@ export NETLIST
 export SDC
 
 .PHONY: all synth tech floorplan pdn scan place cts route eco final views signoff checks check-clock check-clock-final \
-  check-floorplan-final check-slvt check-scan check-reset check-reset-final image ci ci-flow check-floorplan clean-flow FORCE
+  check-floorplan-final check-slvt check-scan check-reset check-reset-final check-rc check-margins \
+  rc-fit margins image ci ci-flow check-floorplan clean-flow FORCE
 all: place
 
 # each stage depends on a stamp that holds the hashes of its inputs, rewritten only when a hash
@@ -34,7 +35,7 @@ $(NETLIST): $(STAMPS)/synth.hash
 	$(MAKE) -f flow/synth/synth.mk -B $(NETLIST)
 synth: $(NETLIST)
 
-$(STAMPS)/tech.hash: FORCE flow/tech.tcl
+$(STAMPS)/tech.hash: FORCE flow/tech.tcl $(wildcard flow/rc_fit.tcl)
 	$(stamp)
 $(TECH)/corners.tcl: $(STAMPS)/tech.hash
 	$(OPENROAD) flow/tech.tcl
@@ -62,27 +63,27 @@ $(BUILD)/4_scan.odb: $(STAMPS)/scan.hash
 	$(OPENROAD) -log $(BUILD)/logs/4_scan.log flow/scan.tcl
 scan: $(BUILD)/4_scan.odb
 
-$(STAMPS)/place.hash: FORCE flow/place.tcl $(BUILD)/4_scan.odb $(SDC) $(TECH_FILES)
+$(STAMPS)/place.hash: FORCE flow/place.tcl flow/stage_margins.tcl $(BUILD)/4_scan.odb $(SDC) $(TECH_FILES)
 	$(stamp)
 $(BUILD)/5_place.odb: $(STAMPS)/place.hash
 	$(OPENROAD) -log $(BUILD)/logs/5_place.log flow/place.tcl
 place: $(BUILD)/5_place.odb
 
 # clock tree, routing and final
-$(STAMPS)/cts.hash: FORCE flow/cts.tcl $(BUILD)/5_place.odb $(SDC) $(TECH_FILES)
+$(STAMPS)/cts.hash: FORCE flow/cts.tcl flow/stage_margins.tcl $(BUILD)/5_place.odb $(SDC) $(TECH_FILES)
 	$(stamp)
 $(BUILD)/6_cts.odb: $(STAMPS)/cts.hash
 	$(OPENROAD) -log $(BUILD)/logs/6_cts.log flow/cts.tcl
 cts: $(BUILD)/6_cts.odb
 
-$(STAMPS)/route.hash: FORCE flow/route.tcl $(BUILD)/6_cts.odb $(SDC) $(TECH_FILES)
+$(STAMPS)/route.hash: FORCE flow/route.tcl flow/stage_margins.tcl $(BUILD)/6_cts.odb $(SDC) $(TECH_FILES)
 	$(stamp)
 $(BUILD)/7_route.odb: $(STAMPS)/route.hash
 	$(OPENROAD8) -log $(BUILD)/logs/7_route.log flow/route.tcl
 route: $(BUILD)/7_route.odb
 
 # eco on the routed database, with the routed parasitics extracted in a session of their own
-$(STAMPS)/eco.hash: FORCE flow/eco.tcl flow/extract.tcl $(BUILD)/7_route.odb $(SDC) $(TECH_FILES)
+$(STAMPS)/eco.hash: FORCE flow/eco.tcl flow/stage_margins.tcl flow/extract.tcl $(BUILD)/7_route.odb $(SDC) $(TECH_FILES)
 	$(stamp)
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.hash
 	ODB=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef $(OPENROAD8) -log $(BUILD)/logs/7_extract.log flow/extract.tcl
@@ -124,7 +125,22 @@ signoff: views
 	signoff run signoff/asrc.toml -j 8 --out build/signoff/asrc || true
 	$(MAKE) -k checks
 
-checks: check-clock-final check-floorplan-final check-slvt check-scan check-reset check-reset-final
+checks: check-clock-final check-floorplan-final check-slvt check-scan check-reset check-reset-final check-rc \
+  check-margins
+
+# per-layer rc fitted to the extraction of the routed database, and setup margins per stage from the
+# slack shifts of a run; both write committed files under flow/
+rc-fit: $(BUILD)/7_eco.odb
+	$(OPENROAD) -log $(BUILD)/logs/rc_fit.log flow/scripts/rc_fit.tcl
+margins: $(BUILD)/8_final.odb
+	$(OPENROAD) -log $(BUILD)/logs/stage_margins.log flow/scripts/stage_margins.tcl
+
+# global-route capacitance against extraction, post-CTS slack against sign-off's, and the margins
+check-rc: $(BUILD)/8_final.odb
+	SIGNOFF_REPORT=build/signoff/asrc/report.json $(OPENROAD) -log $(BUILD)/logs/rc_correlation.log \
+	  flow/scripts/rc_correlation.tcl
+check-margins: $(BUILD)/8_final.odb
+	CHECK_MARGINS=1 $(OPENROAD) -log $(BUILD)/logs/check_margins.log flow/scripts/stage_margins.tcl
 
 # scan shift through every chain of the final database, and four-state runs after reset on the
 # synthesized and the final netlists, all in icarus

@@ -252,7 +252,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair, with hold at the fast corner
-repair_timing -setup -setup_margin 20
+source flow/stage_margins.tcl
+repair_timing -setup -setup_margin $setup_margin(cts)
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin 5
 set_dont_use $hold_buffers

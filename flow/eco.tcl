@@ -41,7 +41,8 @@ set hold_margin 15
 if {$setup < 0 || $hold < $hold_margin * 1e-12 || $electrical > 0} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 5
+  source flow/stage_margins.tcl
+  repair_timing -setup -setup_margin $setup_margin(detailed_route)
   unset_dont_use $hold_buffers
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use $hold_buffers

@@ -22,9 +22,10 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 
-# 50 ps kept for the clock tree and routing
+# margin for the slack that the later stages lose
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 50
+source flow/stage_margins.tcl
+repair_timing -setup -setup_margin $setup_margin(place)
 detailed_placement
 check_placement
 global_connect

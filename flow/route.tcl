@@ -28,7 +28,8 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10
+source flow/stage_margins.tcl
+repair_timing -setup -setup_margin $setup_margin(global_route)
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin 5
 set_dont_use $hold_buffers

@@ -1,5 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
-set out build/tech
+set out [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]
 file mkdir $out
 
 proc write_lines {name lines} {
@@ -116,10 +116,24 @@ if {[llength $rc_lines] != 17} {
 }
 # the kit's clock estimate of 51 ohm/um overstates a tree routed on M4 to M7,
 # so clock wires are estimated as M5
-lappend rc_lines \
-  "set_wire_rc -signal -layers {M2 M3 M4 M5}" \
-  "set_wire_rc -clock -layer M5"
-write_lines wire_rc.tcl $rc_lines
+set wire_lines {"set_wire_rc -signal -layers {M2 M3 M4 M5}" "set_wire_rc -clock -layer M5"}
+
+# rc fitted to this block's extraction replaces the kit's where flow/scripts/rc_fit.tcl has written it
+set fit_file [file join [file dirname [info script]] rc_fit.tcl]
+if {[file exists $fit_file]} {
+  set file [open $fit_file]
+  set fit_lines [split [read $file] \n]
+  close $file
+  foreach line [lsearch -all -inline -regexp $fit_lines {^set_layer_rc -layer }] {
+    lset rc_lines [lsearch -regexp $rc_lines "^set_layer_rc -layer [lindex $line 2] "] $line
+  }
+  set wire_lines [lsearch -all -inline -regexp $fit_lines {^set_wire_rc -(signal|clock) }]
+  if {[llength $wire_lines] != 2} {
+    error "$fit_file should give one set_wire_rc for -signal and one for -clock"
+  }
+  puts "rc from $fit_file"
+}
+write_lines wire_rc.tcl [concat $rc_lines $wire_lines]
 
 # corners
 set libraries $platform/lib/NLDM

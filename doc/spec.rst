@@ -599,6 +599,52 @@ every M9 strap of the bump's net under the pad, at the pad's centre line and
 grid into the sign-off configuration. The chip's own drop from the bumps to the
 block's M9 straps is not part of the block's budget.
 
+Parasitic estimates and stage margins
+-------------------------------------
+
+Placement and global route estimate wires with per-layer resistance and
+capacitance fitted to OpenRCX on this block's routed database, which
+``flow/scripts/rc_fit.tcl`` writes to ``flow/rc_fit.tcl`` and the technology
+setup then uses in place of the kit's values. Fitted to run route-1, the
+global-route estimate puts 47.0% of the nets over 20 um within 10% of
+extraction, against 35.1% with the kit's values and the 90% required.
+Extracted capacitance per um spreads from 0.106 to 0.215 fF (5th to 95th
+percentile) without following the layer mix, pin count or length, and even a
+fit to each net's routed length per layer reaches only 52%, so per-layer values
+alone cannot meet the requirement.
+
+Each stage repairs setup with a margin equal to the slack that route-1 lost
+from that stage to the final database, rounded up to 5 ps with 10 ps at least.
+``flow/scripts/stage_margins.tcl`` writes them to ``flow/stage_margins.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - worst setup slack on route-1 (ps)
+     - lost to the final database (ps)
+     - margin (ps)
+   * - placement
+     - 24.3
+     - 16.5
+     - 20
+   * - clock tree
+     - −14.7
+     - −22.5
+     - 10
+   * - global route
+     - 15.8
+     - 8.0
+     - 10
+   * - detailed route and ECO
+     - 8.2
+     - 0.4
+     - 10
+
+The clock tree stage's slack lies below the final figure, because the repair at
+global route raises it again. Post-CTS worst slack lay 22.5 ps from sign-off's
+on route-1, within the 25 ps required.
+
 State word layout
 -----------------
 

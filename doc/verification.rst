@@ -91,8 +91,16 @@ Every run starts with the same sequence, before cycle 0.
        1,023, one in each macro, are read back through ``COEF_READ0`` to
        ``COEF_READ7``.
 
+   * - ring fill
+     - every stream enabled, three ``fs_in`` strobes to every group and 32
+       words of ones to every stream, then the engine stopped and ``STATUS``
+       reading 0x3, so every ring word holds ones before the ``rst_n`` pulse
+       that follows
+
 The preamble leaves every register at its reset value except the coefficient
-staging registers, which hold the last word.
+staging registers, which hold the last word. After the ring fill, a window that
+reaches ring words not written since ``rst_n`` reads ones unless the ring clear
+after reset has run, so the bench sees a missing clear from a zero start.
 
 Checks in every run
 -------------------
@@ -337,5 +345,35 @@ the FIR accumulator and of the half-band are still not reached, because they
 need a coefficient set with taps near full scale at one phase, which the
 shipped prototype never gives, and no run loads one.
 
-The scan chains, the four-state behaviour after reset and gate-level runs are
-not yet simulated, because the block is not yet routed.
+Gate-level and scan runs
+------------------------
+
+The sign-off command runs every bench run on the synthesized and the final
+netlists from three random starts and from all ones. On route-1 every run but
+``fill_late`` passed. ``fill_late`` failed from every start on both netlists,
+because the ring macros were never cleared and a window moved back by a change
+of ``LAG`` read words from before the reset. The ring clear after ``rst_n`` and
+the ring fill of the preamble came from that run, and the RTL now passes
+``fill_late`` from random starts in Verilator; the gate-level check has not yet
+been repeated on a netlist with the clear.
+
+Two scripts of the project run in Icarus on gate-level netlists with the kit's
+cell models, every threshold flavor mapped to the RVT model and a 10 ps
+clock-to-output delay on every flop so that zero-delay clock buffers cannot
+race the data:
+
+- ``make check-scan`` traces every chain of a database from ``scan_in`` to
+  ``scan_out`` through the SI pins, counting the inversions of the SDFH flops,
+  and shifts a pseudo-random sequence 64 bits longer than the longest chain
+  through all 16 chains at once in shift mode. It passed on the scan, placed,
+  clock tree and final databases of route-1 (chains of 596, 597 and 909 flops,
+  973 shift cycles). It failed as it should on a database with one SI pin cut
+  and on a netlist with one chain link tied to 0.
+- ``make check-reset`` and ``make check-reset-final`` run both clocks at a
+  ratio that is not whole, hold each reset for 40 ns, and read APB registers
+  while the core leaves reset. No control output (``s_ready``, ``m_valid``,
+  ``apb_pready``, ``apb_pslverr``, ``irq``) is unknown from the cycle the
+  interface gives, and ``m_data`` and ``m_stream`` are known whenever
+  ``m_valid`` is high. It passed on the synthesized netlist and on route-1's
+  final netlist, and failed as it should on a netlist whose ``apb_pslverr``
+  flop had lost its reset.

@@ -990,7 +990,7 @@ module asrc_tb;
   endtask
 
   // every ring word of every stream is written with ones before the rst_n pulse of cut_commit, so a
-  // window that reaches words not written since that reset reads ones instead of the zeros of the model
+  // window that reaches words not written since that reset reads ones unless the ring clear ran
   task automatic soil_rings();
     bit accepted;
     apb_write(REG_STREAM_EN, 32'hffff_ffff);

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements and the locked limits before any
 design work, by reviewers who had no part in it. A second reading of the plan
-added the cases C1 to C6. Each finding below was worked through the plan and
+added the cases C1 to C6, and the first gate-level runs of sign-off added C7.
+Each finding below was worked through the plan and
 the kit's views, and the specification carries its fix. The test or run named
 in the last column is the one that shows the fault would be caught.
 
@@ -148,3 +149,12 @@ in the last column is the one that shows the fault would be caught.
      - One queued job per stream; a new frame replaces a queued job and sets
        ``LATE``.
      - long_stall run
+   * - C7
+     - The ring macros power up undefined and keep their words through
+       ``rst_n``. After a ``LAG`` change moves a window before ``W0``, the FIR
+       reads ring words not written since reset, so the output depends on
+       power-up contents (``fill_late`` at gate level, stream 3 word 42).
+     - serious
+     - The input unit writes zeros through all 256 addresses of the four ring
+       macros after every ``rst_n``, in idle ring cycles.
+     - ring fill in every run's preamble; gate-level runs of sign-off

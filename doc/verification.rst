@@ -339,7 +339,7 @@ engine stop. The two survivors cannot be seen at the ports or registers:
        mutant is equivalent, and its proof does not end within the check's
        time.
 
-Coverage is 99.63% of lines and 99.39% of branches. The ``scan_mode`` bypass of
+Coverage is 99.63% of lines and 99.40% of branches. The ``scan_mode`` bypass of
 the reset synchronizers is now reached by the ``scan_reset`` run. The clips of
 the FIR accumulator and of the half-band are still not reached, because they
 need a coefficient set with taps near full scale at one phase, which the

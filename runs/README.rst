@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is at the slow
-corner (SS, 0.63 V, 100 C) with 5% derates and the locked uncertainty, before
-clock tree synthesis, so clocks are ideal and hold is not yet meaningful. Area is
+Each row is one run of the flow that decided something. Setup slack is at the
+slow corner (SS, 0.63 V, 100 C) with 5% derates and the locked uncertainty, and
+hold at the fast corner. Up to placement the clocks are ideal and hold is not
+yet meaningful; from the clock tree on they are propagated. Area is
 standard-cell area, macros aside (the macros add 19,902 um²).
 
 .. list-table::
@@ -65,6 +66,35 @@ standard-cell area, macros aside (the macros add 19,902 um²).
      - not recorded
      - 10,488
 
+   * - cts-B1
+     - clock tree and repair
+     - 0
+     - 0
+     - +4.2 ps
+     - not run
+     - not run
+     - not recorded
+     - 10,401
+   * - route-1
+     - final database, GDS, whole sign-off run
+     - 0 (sign-off, SS)
+     - 0
+     - −9.7 ps (sign-off, FF)
+     - 0
+     - 4 (router)
+     - 75,346 nets
+     - 10,438
+   * - route-2
+     - final database and GDS; sign-off of routing, timing and clocks only
+     - −4.2 (flow's extraction)
+     - −9.3
+     - +13.1 ps (flow's extraction)
+     - 0
+     - 0 (router)
+     - not recorded
+     - 10,523
+
 The records of these runs are in ``synthesis.rst``, ``placement.rst`` and
-``clock_tree.rst``; the clock tree runs missed the insertion and skew limits. The
+``clock_tree.rst``, ``route.rst`` and ``signoff.rst``; every clock tree run
+missed the insertion and skew limits. The
 testbench and mutant runs are recorded in ``verification.rst``.

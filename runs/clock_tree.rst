@@ -40,6 +40,24 @@ them in every run (run B: 333 ps insertion, 43 ps skew).
      - +3.2 ps
      - 635 / 300 ps
      - 30,313 um²
+   * - cts-B1
+     - tree and repair, ``flow/cts.tcl`` as one file
+     - 0 / 0
+     - +4.2 ps
+     - 492.5 / 135.0 ps
+     - 30,303 um²
+   * - cts-D
+     - tree only
+     - not run
+     - not run
+     - 457.7 / 132.6 ps (global route 493.4 / 155.0)
+     - not recorded
+   * - cts-E
+     - tree and repair
+     - 0 / 0
+     - +4.2 ps
+     - 465.1 / 129.3 ps (global route 444.5 / 132.8)
+     - 30,252 um²
 
 Run cts-A hung the clock gates on the trunk's end buffer at the centre of the
 registers (123, 83 um) and gave the ungated registers a buffer of their own. The
@@ -69,8 +87,75 @@ Run cts-C left the gates as plain sinks of the register tree. With
 registers averaged 605 ps against 485 ps for the ungated ones, and the SRAMs ran
 54 to 186 ps ahead. ``flow/cts.tcl`` holds the settings of run cts-B.
 
-The next attempt is designed regional taps below the trunk's end, to cut the
-six levels of the register tree, and a lighter attachment for the FIR gate, for
-example a delay chain rather than a branch off the trunk. ``flow/cts.tcl`` as
-committed joins the two scratch scripts of run cts-B and has not been run as one
-file. ``flow/final.tcl`` has not been run.
+Run cts-B1 is ``flow/cts.tcl`` of commit 0673c84 run as one file by
+``make cts`` on the placed database of run place-2. It differs from the scratch
+run cts-B in the order of its steps, and read 492.5 ps insertion and 135.0 ps
+skew. The free registers spread from 413 to 493 ps, the FIR and back-end
+branches averaged 388 and 372 ps, and the SRAM leads ran from −49 to +37 ps.
+This tree went on to route-1 (``route.rst``).
+
+Run cts-D read the path of cts-B stage by stage:
+
+.. code-block:: text
+
+   clk_root/Y 44.46   clk_trunk/Y 156.53   clk_core/Y 213.53   clkbuf_0_clk_core/Y 258.03
+
+It drove the register centre from the pin in one trunk stage, removed the root
+buffers that the tree builder puts below the trunk's end and below the FIR gate,
+hung the gates by their measured depth but never on the trunk, and clustered 50
+sinks to a leaf, which gave three levels in place of four. Global route then
+showed why the trunk gained nothing:
+
+.. code-block:: text
+
+   clk_root guides, um by layer: M4 124 M5 88
+
+With the M6 and M7 rule alone, the router kept the trunk on M4 and M5. The
+gates, parked on the trunk while depths were measured, had also slowed it, so
+every gate was hung on the trunk's end and the ring write gate's branch came
+62 ps early.
+
+Run cts-E parked the gates on a buffer of their own beside the pin, widened the
+trunk on every clock layer, and clustered 40 sinks to a leaf (four levels, three
+for the FIR tree). It read 444.5 ps insertion and 132.8 ps skew at global route
+after repair, and 398.5 ps and 121.4 ps when the clock nets were held to M6 and
+M7 in the global route. What still limits it:
+
+- The free registers alone spread by 78 ps at global route (366.7 to 444.6 ps),
+  because the tree builder's bottom buffers drive 6 to 16 leaves over wide
+  areas, and some branches double back.
+- Hanging gates and SRAM buffers on inner nets adds long wires after the
+  depths were measured, so the register mean moved from 387.6 to 406.2 ps and
+  the SRAM leads spread from −28 to +46 ps.
+- The FIR branch is still too deep to meet the free registers, even hung on the
+  trunk's end.
+- Each stage takes 50 to 75 ps on M4 and M5 at the slow corner, with five stages
+  below the trunk's end.
+
+``flow/cts.tcl`` now holds run cts-E, and ``flow/route.tcl`` holds the clock
+nets to M6 and M7. The names of the buffers that the stage adds are no longer
+those of their nets, because Icarus rejected a netlist in which
+``clk_core`` named both.
+
+On the extracted parasitics of the routed runs the trees read faster than on
+the placement estimate. Route-1 (tree cts-B1) gave 432.2 ps of insertion and
+128.3 ps of skew. The trunk took 138 ps to the end of its third stage and the
+tree below it six stages to the leaves. Route-2 (tree cts-E, clock nets on M6
+and M7) gave 408.6 ps and 144.3 ps:
+
+.. code-block:: text
+
+   branch                                        sinks      min     mean      max
+   u_back.u_clock_gate.u_icg                      1136    264.3    278.6    287.3
+   u_fir.u_gate.u_icg                             2450    345.9    372.4    408.6
+   u_host.u_coef.u_word_gate.u_icg                 268    303.3    308.5    315.5
+   u_in.u_hold_gate.u_icg                          128    288.3    289.2    290.4
+   free                                           4974    311.1    323.9    348.1
+   clk insertion 408.6 ps (limit 350), skew 144.3 ps (limit 80), register mean 330.5 ps
+
+The free registers now spread by only 37 ps. The skew comes from the gated
+branches: the FIR branch runs 49 ps after the free registers' mean and sets the
+insertion, the back-end branch 45 ps before it, and the SRAMs lead the mean by
+23 to 65 ps against the 35 ps planned. The next tree therefore needs the FIR
+gate's own tree made shallower (its 2,450 registers in one tree of three
+levels behind the gate), and the back-end and SRAM branches hung later.

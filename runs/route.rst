@@ -1,0 +1,91 @@
+Routing
+=======
+
+Run route-1
+-----------
+
+Run route-1 took the tree of run cts-B1 through global route, repair, detailed
+route and the ECO stage, with 8 threads. Global route used adjustments of 0.5
+on M2, 0.3 on M3 and 0.2 on M4 to M7, and gave no overflow. On its parasitics
+the block read −73.9 ps of setup slack and −4.6 ps of hold slack before repair.
+Repair put in 82 buffers for 44 slew misses, resized 139 cells, cloned 6 and
+added 23 buffers on 454 setup endpoints, and added 100 hold buffers, which left
+setup at 0 and hold at +5.0 ps.
+
+Detailed routing took 64 minutes and ended with four markers that 60 stubborn
+tile iterations did not remove:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: inst:g_ring\[2\].u_ring.u_macro net:g_ring\[0\].u_ring.rdata\[0\]
+     bbox = (18.8560, 140.6400) - (18.8800, 140.6880) on Layer M4
+
+Each lies where a macro stands on top of another with no gap: ring 0 on ring
+2, ring 1 on ring 3, coefficient macro 3 on state macro 0, and state macro 0
+on state macro 1. The lowest output pin of the upper macro lies 48 nm above
+its edge, so the route to it breaks M4 spacing to the obstruction of the macro
+below. The floorplan now leaves 2.16 um between stacked macros, inside their
+keep-outs, which leaves the outline as it was.
+
+The routed database was extracted with OpenRCX. The ECO stage then read
++8.2 ps of setup slack and −1.6 ps of hold slack at the corners, and 94 slew,
+capacitance or fanout misses. Its first run stopped on
+
+.. code-block:: text
+
+   [ERROR RSZ-0089] Could not find a resistance value for any corner.
+
+because the stage did not load the wire estimate that repair uses for new
+buffers. With that fixed, it resized 30 cells and added 54 buffers on 52 slew
+misses and 68 hold buffers, and routed again incrementally. Every net named
+like an instance was renamed, because Icarus rejected the written netlist in
+which ``clk_core`` named both a buffer and its net.
+
+Run route-2
+-----------
+
+Run route-2 rebuilt the block from the floorplan with stacked macros 2.16 um
+apart, the tree of run cts-E and the clock nets held to M6 and M7, with the
+stages of commit 569da9b (8 threads for routing). Placement met setup, and the
+tree stage met setup after 293 hold buffers and 200 setup endpoints of repair,
+with +5.0 ps of hold. Global route gave no overflow and read −84.6 ps of setup
+and −9.9 ps of hold before repair; 82 slew buffers and 54 hold buffers then met
+both. Detailed routing took 52 minutes and ended with no marker, so the
+floorplan change removed route-1's four. The wire came to 493,043 um with
+720,617 vias.
+
+On the extracted routed database the ECO stage read −10.1 ps of setup, −10.6 ps
+of hold and 65 slew, capacitance or fanout misses. With the 15 ps hold margin it
+resized 35 cells, added 53 buffers on 52 slew misses, repaired 11 setup
+endpoints and added 2,341 hold buffers, and routed again incrementally.
+The incremental route took about 20 minutes and ended with no marker. On the
+final database's extraction the flow read −4.2 ps of setup slack (TNS
+−9.3 ps) and +13.1 ps of hold, so the hold buffers cost a few picoseconds of
+setup on paths that the ECO had met. Cells cover 10,523 um² (55.2% with the
+macros), 14.78% of them SLVT, and the floorplan and scan targets hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-1
+     - route-2
+   * - router markers after detailed route
+     - 4
+     - 0
+   * - setup WNS, flow's extraction, SS
+     - 0
+     - −4.2 ps
+   * - hold, flow's extraction, FF
+     - −0.1 ps
+     - +13.1 ps
+   * - ``clk`` insertion / skew, extracted, SS
+     - 432.2 / 128.3 ps
+     - 408.6 / 144.3 ps
+   * - wire length
+     - 498,241 um
+     - 493,043 um
+   * - cell area, fillers aside
+     - 10,438 um²
+     - 10,523 um²

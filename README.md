@@ -8,55 +8,83 @@ fifth-order one-bit remodulator. Eight ratio trackers cover ratios of 0.9 to
 1.1. The block runs at 1.0 GHz in ASAP7 with ten SRAM macros, as one flat level
 named `asrc`, with its registers behind APB on an asynchronous 100 MHz clock.
 
-![placed layout](runs/asrc_place.png)
+![routed layout](runs/asrc_route.png)
 
-The picture shows the placed block (run place-2): the ring column on the west
-edge, the coefficient pairs along the north edge with their slices in the
-channels, the state macros on the east edge, and the logic below. The block is
-not yet routed.
+The picture shows the routed block of run route-2 on M5 (red, upright), M6
+(blue) and M7 (green) over the macro outlines: the ring column on the west
+edge, the coefficient pairs along the north edge with their slices routed
+through the channels, the state macros on the east edge, and the logic below.
 
 ## Targets and results
 
-The block is **not signed off**. It is placed but not yet routed, so no whole
-`signoff run` has been made. The figures below come from commit 71cfac7: the
-function results from `make ci` on a clean checkout of that commit, and the
-synthesis and placement results from `make place` on the same checkout, which
-repeated runs synth-1 and place-2 of runs/ to the picosecond.
+The block is **not signed off**. One whole `signoff run` has read the routed
+block (run route-1, built by the stages of commit c12d0cf): every check gave a
+verdict, and the misses stand in `signoff/pending`. The flow has changed since
+that run (floorplan, clock tree, ECO margins, shift constraints, RTL and
+synthesis). Run route-2, built by the stages of commit 569da9b with the RTL of
+route-1, took the new floorplan and tree to GDS with no router marker; of
+sign-off it has been read for routing, placement, timing and clocks only
+(runs/route.rst). Neither run has the RTL fix of commit 0d2e3a6. The function
+figures come from `make ci` on a clean checkout of commit a927433.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | +51 ps worst slack after placement, ideal clocks | place-2 |
-| APB clock | 100 MHz, asynchronous | +4.2 ns worst slack after placement | place-2 |
-| scan shift | 100 MHz | constrained in `shift`; not yet timed with a tree | early sign-off |
-| uncertainty, hold margin | 30 ps and 300 ps setup, 8 ps hold | in both SDCs; sdc check passes | early sign-off |
-| port budgets | 450 ps streams in, 500 ps strobes, 400 ps out, 4.5 ns APB | in the SDC from the mean clock arrival; sdc check passes | early sign-off |
-| clock skew, insertion | 80 ps, 350 ps at SS | 183 ps, 529 ps (best run, wire estimate), missed | cts-B |
-| SLVT share | at most 32% of instances | 18.0% after synthesis | synth-1 |
-| outline | rectangle 1:1 to 1.3:1, 52% at the first floorplan | 247.54 × 222.48 um core, 1.11, 51.9% | check_floorplan |
-| layers | M1 to M7 signal, M8 and M9 power | held by the flow's settings and the placed database | check_floorplan |
-| static IR drop | 2.5% per rail | not measured; 0.4% at the 99th percentile in an estimate on the placed database | open |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup met in both modes at every corner | sign-off, route-1 |
+| APB clock | 100 MHz, asynchronous | met | sign-off, route-1 |
+| scan shift | 100 MHz | met on the chains, and all 16 shift in simulation; reset-to-output paths missed and are now out of the mode | sign-off, route-1 |
+| hold | 8 ps at FF | −9.7 ps at one port register, missed | sign-off, route-1 |
+| port budgets | 450 ps streams in, 500 ps strobes, 400 ps out, 4.5 ns APB | met; one port register 50.8 ps from the mean arrival against 50 ps | sign-off, route-1 |
+| clock skew, insertion | 80 ps, 350 ps at SS | 128.3 ps and 432.2 ps (route-1), 144.3 ps and 408.6 ps (route-2), missed | clock script |
+| SLVT share | at most 32% of instances | 14.98% | SLVT script, route-1 |
+| outline | rectangle 1:1 to 1.3:1, 52% at the first floorplan | 247.54 × 222.48 um core, 1.11, 51.8%; 55.1% routed | floorplan script, route-1 |
+| layers | M1 to M7 signal, M8 and M9 power | held | sign-off routing, route-1 |
+| static IR drop | 2.5% per rail | 121% VDD and 67% VSS at the ring macros, missed | sign-off, route-1 |
+| DRC, LVS | no class of error beyond a stock block's | met on 120 of 598 windows; LVS met | sign-off, route-1 |
 | throughput | at most 64 FIR cycles per sample | 64.000 | bench workload |
-| size | 100,000 cells planned ceiling | 70,874 cells after synthesis | synth-1 |
-| mutants | 26 of 30 over all, 14 of 20 in control | 28 of 30, 18 of 20 | make ci |
-| coverage | 90% of lines and branches | 99.63% of lines, 99.19% of branches | coverage run |
-| RC correlation | 90% of nets over 20 um within 10% of extraction | not measured, not routed | open |
-| post-CTS slack against sign-off | within 25 ps | not measured | open |
+| size | 100,000 cells planned ceiling | 70,590 cells after synthesis | make ci |
+| mutants | 26 of 30 over all, 14 of 20 in control | 30 of 30, 18 of 20 | make ci |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | make ci |
+| RC correlation | 90% of nets over 20 um within 10% of extraction | 47.0% with the RC fitted to that run, missed | RC script, route-1 |
+| post-CTS slack against sign-off | within 25 ps | 22.5 ps | RC script, route-1 |
 
 ## Status
 
-Closed: the specification, interface and review table; the bit-exact model and
-its checks; the full RTL at size (32 streams, 8 trackers, 10 macros); the
-testbench with nine runs that pass on the RTL; mutants and coverage above their
-bars; both SDCs, the technology setup and synthesis; the floorplan, power grid,
-scan insertion (16 chains) and placement with timing met at the slow corner
-before clock tree synthesis; CI.
+Closed: the specification, interface and review table; the bit-exact model;
+the full RTL at size; the testbench with eleven runs; mutants and coverage in
+CI; both SDCs; the technology setup, synthesis, floorplan, power grid, scan,
+placement, clock tree, routing, ECO and final stages with the hand-off views;
+and a whole sign-off run, in which setup, equivalence, crossings, placement,
+macros, grid, antenna, power, DRC, LVS, corners, parasitics and the constraint
+checks passed. The scan shift simulation, the four-state reset simulation and
+the SLVT share pass on route-1.
 
-Open, each listed in `signoff/pending`: the clock tree (three runs missed the
-insertion and skew limits, see runs/clock_tree.rst), detailed routing, the final
-database and GDS, and so every layout, timing and deck check of sign-off; the
-hand-off views; the project's own scripts for scan shift simulation,
-four-state simulation after reset, clock skew and insertion, and the RC and
-stage-margin correlation. RTL freeze has not been declared.
+Open, each in `signoff/pending` with its figure:
+
+- Static IR drop. The grid's 0.14 um M8 straps do not spread current to the M9
+  straps that no bump feeds, and the ring macros and the southwest corner drop
+  far beyond 2.5%. The grid needs a redesign and a new run from the floorplan.
+- Clock insertion and skew. Five tree designs missed 350 ps and 80 ps
+  (runs/clock_tree.rst). The best routed insertion is 408.6 ps (route-2) and
+  the best skew 128.3 ps (route-1); the FIR gate's deep tree and the early
+  back-end and SRAM branches limit them.
+- Hold at one port register, clock slew at TT on 9 pins, and 8 slew misses at
+  SS on route-1; the ECO stage now repairs with more margin.
+- Gate-level runs of `fill_late` and the match of the netlist's registers to
+  the RTL, both fixed in the RTL and synthesis after route-1 and not yet
+  through the flow.
+- The RC correlation and the stage margins, and the record of a whole run.
+
+RTL freeze is declared at commit 0d2e3a6. Its last two changes came from the
+whole sign-off run: the ring macros are cleared after `rst_n`, because
+gate-level runs of `fill_late` failed, and synthesis keeps state encodings,
+because the netlist's registers could not be matched to the RTL. At that
+commit synthesis gives 70,590 cells with 8,652 um² of cell area, the macros
+cover 19,902 um², and 52% utilization gives a core of 247.54 by 222.48 um and a
+die of 251.86 by 226.80 um (57,121 um²), which can join the limits as the goal
+on `die_area_um2`. Later RTL changes need a reason from a report, a review or a
+failing test.
+
+The block is flat, so there is no hierarchy to time flat.
 
 ## Building and testing
 
@@ -70,15 +98,27 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's own checks, `signoff run --only lock,design,bench,mutants,goals`,
-the flow through global placement with its floorplan, scan and constraint
-checks, and `signoff run --early` on the placed database.
+It runs the model's own checks, `signoff run --only
+lock,design,bench,mutants,goals,coverage`, the flow through global placement
+with its floorplan, scan and constraint checks, and `signoff run --early` on
+the placed database.
+
+`make signoff` rebuilds the block from the checkout to GDS, writes the hand-off
+views, runs `signoff run` in both modes at every corner and then the project's
+own scripts, which stand in for what the command does not measure. It takes
+about three hours on 8 threads. Only SIGNOFF PASS from that command, with every
+own script passing, signs the block off.
 
 | command | result |
 |---|---|
 | `make synth` | synthesized netlist in `build/synth/` |
 | `make place` | floorplan, power grid, scan and placement in `build/asrc/` |
+| `make cts`, `make route`, `make eco`, `make final` | clock tree, routing, ECO on the routed database, fill, extraction and GDS |
+| `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in `build/handoff/` |
+| `make signoff` | all of the above, the sign-off command and the own scripts |
+| `make checks` | the own scripts: clock insertion and skew, floorplan and scan targets, SLVT share, scan shift and four-state reset simulations |
 | `make check-floorplan` | floorplan and scan targets held on the placed database |
+| `make image` | the layout pictures in `runs/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model |
 | `python3 model/check_model.py` | checks the model against a direct convolution and its rules |
 
@@ -88,7 +128,7 @@ checks, and `signoff run --early` on the placed database.
 |---|---|
 | `doc/` | specification, interface, design review, verification plan |
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | top-level testbench and the state macro's model |
+| `tb/` | top-level testbench, gate-level scan shift and reset benches, and the state macro's model |
 | `model/` | bit-exact reference model, prototype design and case generator |
 | `tests/cases/` | generated stimulus and expected outputs |
 | `constraints/` | SDC for the `func` and `shift` modes |

@@ -29,10 +29,10 @@ figures come from `make ci` on a clean checkout of commit a927433.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup met in both modes at every corner | sign-off, route-1 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | met in both modes at every corner on route-1; −4.2 ps on 4 endpoints on route-2 after its hold repair | sign-off |
 | APB clock | 100 MHz, asynchronous | met | sign-off, route-1 |
 | scan shift | 100 MHz | met on the chains, and all 16 shift in simulation; reset-to-output paths missed and are now out of the mode | sign-off, route-1 |
-| hold | 8 ps at FF | −9.7 ps at one port register, missed | sign-off, route-1 |
+| hold | 8 ps at FF | met in both modes at every corner on route-2; −9.7 ps at one port register on route-1 | sign-off |
 | port budgets | 450 ps streams in, 500 ps strobes, 400 ps out, 4.5 ns APB | met; one port register 50.8 ps from the mean arrival against 50 ps | sign-off, route-1 |
 | clock skew, insertion | 80 ps, 350 ps at SS | 128.3 ps and 432.2 ps (route-1), 144.3 ps and 408.6 ps (route-2), missed | clock script |
 | SLVT share | at most 32% of instances | 14.98% | SLVT script, route-1 |
@@ -67,8 +67,10 @@ Open, each in `signoff/pending` with its figure:
   (runs/clock_tree.rst). The best routed insertion is 408.6 ps (route-2) and
   the best skew 128.3 ps (route-1); the FIR gate's deep tree and the early
   back-end and SRAM branches limit them.
-- Hold at one port register, clock slew at TT on 9 pins, and 8 slew misses at
-  SS on route-1; the ECO stage now repairs with more margin.
+- Route-2 misses setup by 4.2 ps on four FIR window endpoints after the ECO's
+  2,341 hold buffers, and 9 pins miss the 320 ps slew limit at SS. Route-1 had
+  clock slew of 87 ps at TT on 9 pins and one port register 0.8 ps outside its
+  skew bound.
 - Gate-level runs of `fill_late` and the match of the netlist's registers to
   the RTL, both fixed in the RTL and synthesis after route-1 and not yet
   through the flow.

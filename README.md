@@ -33,11 +33,11 @@ figures come from `make ci` on a clean checkout of commit a927433.
 | APB clock | 100 MHz, asynchronous | met | sign-off, route-1 |
 | scan shift | 100 MHz | met on the chains, and all 16 shift in simulation; reset-to-output paths missed and are now out of the mode | sign-off, route-1 |
 | hold | 8 ps at FF | met in both modes at every corner on route-2; −9.7 ps at one port register on route-1 | sign-off |
-| port budgets | 450 ps streams in, 500 ps strobes, 400 ps out, 4.5 ns APB | met; one port register 50.8 ps from the mean arrival against 50 ps | sign-off, route-1 |
+| port budgets | 450 ps streams in, 500 ps strobes, 400 ps out, 4.5 ns APB | met; one port register 50.8 ps from the mean arrival against 50 ps | sign-off, route-1 and route-2 |
 | clock skew, insertion | 80 ps, 350 ps at SS | 128.3 ps and 432.2 ps (route-1), 144.3 ps and 408.6 ps (route-2), missed | clock script |
 | SLVT share | at most 32% of instances | 14.98% | SLVT script, route-1 |
 | outline | rectangle 1:1 to 1.3:1, 52% at the first floorplan | 247.54 × 222.48 um core, 1.11, 51.8%; 55.1% routed | floorplan script, route-1 |
-| layers | M1 to M7 signal, M8 and M9 power | held | sign-off routing, route-1 |
+| layers | M1 to M7 signal, M8 and M9 power | held; route-2 routes with no marker | sign-off routing, route-1 and route-2 |
 | static IR drop | 2.5% per rail | 121% VDD and 67% VSS at the ring macros, missed | sign-off, route-1 |
 | DRC, LVS | no class of error beyond a stock block's | met on 120 of 598 windows; LVS met | sign-off, route-1 |
 | throughput | at most 64 FIR cycles per sample | 64.000 | bench workload |
@@ -68,9 +68,10 @@ Open, each in `signoff/pending` with its figure:
   the best skew 128.3 ps (route-1); the FIR gate's deep tree and the early
   back-end and SRAM branches limit them.
 - Route-2 misses setup by 4.2 ps on four FIR window endpoints after the ECO's
-  2,341 hold buffers, and 9 pins miss the 320 ps slew limit at SS. Route-1 had
-  clock slew of 87 ps at TT on 9 pins and one port register 0.8 ps outside its
-  skew bound.
+  2,341 hold buffers, 9 pins miss the 320 ps slew limit at SS, 21 clock pins
+  below the FIR slices see 79.5 ps of slew at TT against 60 ps, and one
+  back-end port register lies 0.8 ps outside its 50 ps bound. Its routing
+  passes sign-off.
 - Gate-level runs of `fill_late` and the match of the netlist's registers to
   the RTL, both fixed in the RTL and synthesis after route-1 and not yet
   through the flow.

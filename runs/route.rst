@@ -89,3 +89,20 @@ macros), 14.78% of them SLVT, and the floorplan and scan targets hold.
    * - cell area, fillers aside
      - 10,438 um²
      - 10,523 um²
+
+Sign-off read route-2 for placement, routing, slack, clocks and electrical
+rules only, with 8 parallel jobs in 27 minutes:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.004235 ns (at least 0), u_fir.u_window.capture_macro[0]$_DFF_P_/QN
+        to u_fir.u_window.prefetch_older[2]$_DFFE_PP_/D; 4 of 21674 endpoints miss
+   fail slew/func/SS: 9 pins over; worst _103144_/C 0.361 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.050838 ns (at most 0.05), 1 of 492 port registers over
+   fail slew/func/TT: 79.525 ps (at most 60), u_fir.g_slice[1].u_slice.coef_q[254]$_DFF_P_/CLK;
+        21 of 9869 pins over
+
+Placement and routing passed, and hold passed in both modes at every corner.
+The 15 ps hold margin of the ECO removed route-1's port hold miss but cost
+setup on four paths in the FIR window. The other checks were not run on
+route-2, so its IR drop, DRC and gate-level results are not known.

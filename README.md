@@ -25,7 +25,7 @@ synthesis). Run route-2, built by the stages of commit 569da9b with the RTL of
 route-1, took the new floorplan and tree to GDS with no router marker; of
 sign-off it has been read for routing, placement, timing and clocks only
 (runs/route.rst). Neither run has the RTL fix of commit 0d2e3a6. The function
-figures come from `make ci` on a clean checkout of commit a927433.
+figures come from `make ci` on a clean checkout of commit 959a142.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -109,7 +109,7 @@ the placed database.
 `make signoff` rebuilds the block from the checkout to GDS, writes the hand-off
 views, runs `signoff run` in both modes at every corner and then the project's
 own scripts, which stand in for what the command does not measure. It takes
-about three hours on 8 threads. Only SIGNOFF PASS from that command, with every
+about four hours on 8 threads. Only SIGNOFF PASS from that command, with every
 own script passing, signs the block off.
 
 | command | result |

@@ -38,7 +38,7 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
   [sta::max_fanout_violation_count]}]
 puts "slew, capacitance and fanout violations: $electrical"
 
-# nets that the detailed route left with markers are routed again, because route-3's trunk kept six
+# markers that the detailed route left call for a new route too, because route-3's trunk kept six
 # rect-only markers on M5 through the router's last passes
 set marker_nets {}
 set file [open $::env(BUILD_DIR)/logs/7_route_drc.rpt]
@@ -55,20 +55,9 @@ puts "nets with router markers: [llength $marker_nets] $marker_nets"
 
 # one repair round on the routed wires, only where something fails or hold is within its margin
 # sign-off read port hold paths up to 10 ps worse than this view on route-1, so hold keeps 15 ps here
-# the router then reconnects only the nets whose pins changed or moved
 set hold_margin 15
 if {$setup < 0 || $hold < $hold_margin * 1e-12 || $electrical > 0 || [llength $marker_nets]} {
   global_route -start_incremental
-  set placed [dict create]
-  foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  foreach name $marker_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
   repair_design -slew_margin 10 -cap_margin 10
 
   # repair_design sizes on wire-load estimates here (EST-0027), and on route-2 it left 9 drivers whose
@@ -118,51 +107,18 @@ if {$setup < 0 || $hold < $hold_margin * 1e-12 || $electrical > 0 || [llength $m
   detailed_placement
   check_placement
 
-  # every net with a pin on a new, resized or moved cell loses its wires and is routed afresh
-  set moved_nets {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] &&
-        [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN}} {
-        dict set moved_nets [$net getName] $net
-      }
-    }
+  # every wire is routed afresh from the kept guides
+  # on route-3 an incremental route over the old wires stopped three times with DRT-1231 on untouched
+  # scan pins, whose old wires met the pin away from every access point that the router computed again
+  set routed_nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr routed_nets
   }
-  dict for {name net} $moved_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "nets routed afresh: [dict size $moved_nets]"
+  puts "nets routed afresh: $routed_nets"
   global_route -end_incremental
-
-  # the router can still stop on a pin that finds no access point (DRT-1231 on route-3), so that
-  # pin's net loses its wires and the router runs again
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(BUILD_DIR)/logs/7_eco_drc.rpt -verbose 1} error]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {$error ne "DRT-1231" || $attempt > 3 || ![llength $pins]} {
-      error $error
-    }
-    set pin_name [lindex $pins end]
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    puts "routing [$net getName] again after DRT-1231 at $pin_name"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  detailed_route -output_drc $::env(BUILD_DIR)/logs/7_eco_drc.rpt -verbose 1
 } else {
   puts "nothing to repair"
 }

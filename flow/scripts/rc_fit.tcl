@@ -125,8 +125,35 @@ proc wire_caps {} {
   return $caps
 }
 
-# routed length of a wire in dbu, summed over its paths
-source [file join [file dirname [info script]] wire_length.tcl]
+# routed length of a wire on each layer in dbu, keyed by layer name
+proc layer_lengths {decoder wire} {
+  $decoder begin $wire
+  set lengths [dict create]
+  set previous {}
+  set layer ""
+  set starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_VWIRE]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $starts} {
+      set layer [[$decoder getLayer] getName]
+      set previous {}
+      if {$opcode == $odb::dbWireDecoder_JUNCTION} {
+        set previous [$wire getCoord [$decoder getJunctionValue]]
+      }
+    } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $previous]} {
+        lassign $point x y
+        lassign $previous previous_x previous_y
+        dict incr lengths $layer [expr {abs($x - $previous_x) + abs($y - $previous_y)}]
+      }
+      set previous $point
+    }
+  }
+  return $lengths
+}
 
 # gaussian elimination with partial pivoting
 proc solve {matrix vector} {
@@ -298,11 +325,17 @@ set routed_db [odb::dbDatabase_create]
 odb::read_db $routed_db $routed_odb
 set decoder [odb::dbWireDecoder]
 set routed_length [dict create]
+set routed_layers [dict create]
 foreach net [[[$routed_db getChip] getBlock] getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    dict set routed_length [string map {\\ ""} [$net getName]] \
-      [expr {[wire_length $decoder $wire] / double([$tech getDbUnitsPerMicron])}]
+    set name [string map {\\ ""} [$net getName]]
+    set by_layer [layer_lengths $decoder $wire]
+    foreach layer $layers {
+      set length [expr {[dict exists $by_layer $layer] ? [dict get $by_layer $layer] : 0}]
+      dict lappend routed_layers $name [expr {$length / double([$tech getDbUnitsPerMicron])}]
+    }
+    dict set routed_length $name [expr {[tcl::mathop::+ 0 {*}[dict values $by_layer]] / double([$tech getDbUnitsPerMicron])}]
   }
 }
 
@@ -401,6 +434,20 @@ foreach source {in_use fitted} {
     driver to load resistance %.1f %% of %d nets" [string map {_ " "} $source] $within($source) \
     [share_within $nets $resistance_estimates $resistances] [llength $nets]]
 }
+
+# the same fit on each net's routed length per layer bounds what any per-layer rc can reach, because
+# the estimate then has no error of length or layer left, only the spread of coupling
+set routed_fit [fit $nets $routed_layers $capacitances $zero {0.3 0.2 0.1}]
+set ceiling_estimates [dict create]
+foreach net $nets {
+  set capacitance 0.0
+  foreach length [dict get $routed_layers $net] value $routed_fit {
+    set capacitance [expr {$capacitance + $length * $value}]
+  }
+  dict set ceiling_estimates $net $capacitance
+}
+puts [format "routed length per layer with rc fitted to it: capacitance within 10%% of extraction for %.1f %% of %d nets" \
+  [share_within $nets $ceiling_estimates $capacitances] [llength $nets]]
 
 # placement figures
 # each class takes the fitted global route rc of all its routed nets spread over their steiner

@@ -83,11 +83,16 @@ $(BUILD)/7_route.odb: $(STAMPS)/route.hash
 route: $(BUILD)/7_route.odb
 
 # eco on the routed database, with the routed parasitics extracted in a session of their own
-$(STAMPS)/eco.hash: FORCE flow/eco.tcl flow/stage_margins.tcl flow/extract.tcl $(BUILD)/7_route.odb $(SDC) $(TECH_FILES)
+# then threshold swaps on the new route's extraction, which keep every pin and wire in place
+$(STAMPS)/eco.hash: FORCE flow/eco.tcl flow/eco_vt.tcl flow/stage_margins.tcl flow/extract.tcl $(BUILD)/7_route.odb \
+  $(SDC) $(TECH_FILES)
 	$(stamp)
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.hash
 	ODB=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef $(OPENROAD8) -log $(BUILD)/logs/7_extract.log flow/extract.tcl
 	$(OPENROAD8) -log $(BUILD)/logs/7_eco.log flow/eco.tcl
+	ODB=$(BUILD)/7_eco_route.odb SPEF=$(BUILD)/7_eco_route.spef $(OPENROAD8) -log $(BUILD)/logs/7_eco_extract.log \
+	  flow/extract.tcl
+	$(OPENROAD) -log $(BUILD)/logs/7_eco_vt.log flow/eco_vt.tcl
 eco: $(BUILD)/7_eco.odb
 
 # the views' constraints leave the clock ports undriven, because a driving cell on the clock port is

@@ -107,6 +107,12 @@ if {$setup < 0 || $hold < $hold_margin * 1e-12 || $electrical > 0 || [llength $m
   detailed_placement
   check_placement
 
+  # the trunk keeps double width on m6 and m7 only
+  # at double width on m5 its jogs left six rect-only markers through the router's last passes on
+  # route-3, before and after the eco
+  create_ndr -name clock_trunk_upper -width {M6 *2 M7 *2} -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
+  assign_ndr -ndr clock_trunk_upper -net clk_root_net
+
   # every wire is routed afresh from the kept guides
   # on route-3 an incremental route over the old wires stopped three times with DRT-1231 on untouched
   # scan pins, whose old wires met the pin away from every access point that the router computed again
@@ -123,4 +129,4 @@ if {$setup < 0 || $hold < $hold_margin * 1e-12 || $electrical > 0 || [llength $m
   puts "nothing to repair"
 }
 
-write_db $::env(BUILD_DIR)/7_eco.odb
+write_db $::env(BUILD_DIR)/7_eco_route.odb

@@ -113,12 +113,6 @@ modes = ["func"]
 reason = "outside pins, each released through two-flop reset synchronizers of asynchronous-clear flops in both domains"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the tester drives every reset from the pins"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_host.u_cfg.u_update_sync.d", "u_host.u_read.request_toggle", "u_host.u_read.ack_toggle", "u_host.u_coef.request_toggle", "u_host.u_coef.ack_toggle", "u_host.u_event.event_toggle", "u_host.u_event.status_level"]
 reason = "handshake and event toggles and the registered status levels, each into a two-flop asrc_sync of the receiving clock"

@@ -46,57 +46,14 @@ proc late_arrival {pin} {
   return [expr {$path eq "NULL" ? "" : [sta::time_sta_ui [$path arrival]]}]
 }
 
+# the violation counts crash in this build unless a check report has run first
 proc report_state {label} {
+  with_output_to_variable report { report_check_types -max_slew -max_capacitance -max_fanout -violators }
   puts [format "%s: setup %.1f ps, hold %.1f ps, slew %d, capacitance %d, fanout %d" $label \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
 report_state "routed eco"
-
-# port registers far ahead of the mean clock arrival
-# on route-3 the back-end gate's leaves reached three state write registers 55 ps ahead of the mean at
-# the slow corner, against 50 ps, so their leaf buffers take the slower rvt flavour
-set registers {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-  if {$inst ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
-    lappend registers $pin
-  }
-}
-set sum 0.0
-set count 0
-foreach pin $registers {
-  set arrival [late_arrival $pin]
-  if {$arrival ne ""} {
-    set sum [expr {$sum + $arrival}]
-    incr count
-  }
-}
-set mean [expr {$sum / $count}]
-set port_registers [dict create]
-foreach cell [concat [all_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat] \
-                [all_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
-  set pin [get_pins -quiet [get_full_name $cell]/CLK]
-  if {$pin ne ""} {
-    dict set port_registers [get_full_name $cell] $pin
-  }
-}
-set leaves [dict create]
-dict for {name pin} $port_registers {
-  set arrival [late_arrival $pin]
-  if {$arrival ne "" && $mean - $arrival > 42.0} {
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    dict set leaves [get_full_name [get_cells -of_objects $driver]] 1
-    puts [format "port register %s at %.1f ps, %.1f ps ahead of the mean" $name $arrival [expr {$mean - $arrival}]]
-  }
-}
-foreach name [dict keys $leaves] {
-  set inst [$block findInst $name]
-  if {[flavour [[$inst getMaster] getName]] eq "L" && [swap_vt $inst R]} {
-    puts "leaf $name to rvt"
-  }
-}
-puts [format "clk mean arrival %.1f ps over %d registers, %d port registers" $mean $count [dict size $port_registers]]
 
 # drivers over 95% of the slew limit take the slvt flavour
 set_max_transition [expr {0.95 * 320}] [current_design]
@@ -121,8 +78,7 @@ for {set round 0} {$round < 3 && [sta::max_slew_violation_count] > 0} {incr roun
   }
   if {!$changed} break
 }
-read_sdc $::env(SDC)
-unset_case_analysis [get_ports scan_en]
+set_max_transition 320 [current_design]
 
 # cells on paths within 5 ps of failing setup take the next faster flavour, worst paths first
 set faster {R L L SL}

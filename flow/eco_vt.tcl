@@ -41,11 +41,6 @@ proc is_register {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]}]
 }
 
-proc late_arrival {pin} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  return [expr {$path eq "NULL" ? "" : [sta::time_sta_ui [$path arrival]]}]
-}
-
 # the violation counts crash in this build unless a check report has run first
 proc report_state {label} {
   with_output_to_variable report { report_check_types -max_slew -max_capacitance -max_fanout -violators }

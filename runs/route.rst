@@ -161,10 +161,69 @@ point:
    [ERROR DRT-1231] Pin u_back.comb_delay\[5\]$_DFFE_PP_/SI does not have access point
    routing _001841_ again after DRT-1231 at u_back.comb_delay\[5\]$_DFFE_PP_/SI
 
-Both are scan inputs of flops whose nets the repair did not touch. The router
-was in its third start of that session when the session stopped, so route-3
-has no ECO database, final database or sign-off result. Each start of the
-router takes about 18 minutes, and a retry that only destroys the failing net
-does not converge, so the next step is to find why these pins lose their
-access points, for example by checking pin access on the database before the
-ECO's router runs.
+Both are scan inputs of flops whose nets the repair did not touch. The
+router's worker adds a pin to a net when the net's old wire touches it, and
+stops with DRT-1231 when none of the pin's access points, computed again for
+the changed placement, lies inside the worker's box. An old wire that meets a
+pin away from every new access point therefore stops the router wherever a
+worker boundary cuts that pin, on nets that the repair never touched.
+
+In the fifth start (commit d677e27) the ECO destroys every wire after its
+repair and routes the whole block again from the guides that the database
+keeps. The router took 47 minutes, ended with the same six rect-only markers
+on the trunk, and stopped on no pin. The final stage, the views and a whole
+sign-off run followed (signoff 1.6d, 46 minutes):
+
+.. code-block:: text
+
+   SIGNOFF FAIL asrc (not signed off): 20 passed; failed: gatesim, rtl, crossings, routing, ir, record; open: slack, clocks, electrical
+
+Gatesim, rtl, ir and record failed only because their pending rows had
+nothing left to hold. Gate-level runs pass from every start on both netlists,
+10,137 of 10,138 registers match the RTL with no difference in 64 random runs,
+and the drop is 1.75% on VDD and 2.13% on VSS against 2.5%. The crossing entry
+for shift mode matched nothing, since shift mode now holds both resets. The
+real misses were these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - route-3
+     - limit
+   * - setup, func, SS
+     - −20.5 ps on 4 ``coef_access_wdata`` endpoints
+     - 0
+   * - slew, SS
+     - 18 pins, worst 342.8 ps (AO22x1 and AO221x1 nets across the coefficient macros)
+     - 320 ps
+   * - port skew, clk, SS
+     - 54.7 ps (3 state write registers early)
+     - 50 ps
+   * - routing
+     - 6 rect-only markers on M5, ``clk_root_net``
+     - 0
+
+Hold was +10.4 ps at FF, clock slew 54.2 ps at TT, power 85.2 mW. The own
+checks read a clock insertion of 405.6 ps and skew of 104.5 ps, RC correlation
+of 47.5%, and a post-CTS gap of 31.1 ps. Scan shift, the four-state reset run,
+the SLVT share (15.25%) and the floorplan check passed.
+
+Run route-4
+-----------
+
+Run route-4 keeps route-3's stages through detailed routing and changes only
+the ECO (commits 4b69ebd to 318af0c). The trunk gets double width on M6 and M7
+only, before every wire is routed again, and its M5 jogs then take the
+normal width. A new step, ``flow/eco_vt.tcl``, reads the extraction of the
+new route and swaps threshold flavours, whose layouts are the same, so no pin
+or wire moves: drivers over 95% of the slew limit take SLVT, and cells on
+paths within 5 ps of failing setup take the next faster flavour.
+
+The ECO's router ended with no marker. On its extraction the new step read
+−20.5 ps of setup and 18 slew misses, the same as sign-off on route-3, swapped
+38 cells (14 slew drivers, 24 on three setup paths), and left setup at
++25.4 ps and hold at +9.2 ps. A first version also slowed the clock leaves of
+early registers, but without a list of port registers of its own it slowed
+all 33 leaves of the back-end gate and three SRAM clock buffers, which took
+hold to +0.3 ps, so that step was left out and port skew stays open.

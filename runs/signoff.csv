@@ -5,11 +5,11 @@ asrc,core_area_um2,55071.8
 asrc,die_area_um2,57120.9
 asrc,excepted_endpoints,2196
 asrc,exceptions,15
-asrc,hold_slack_ns,0.010352
+asrc,hold_slack_ns,0.009215
 asrc,max_delays_ns,1
 asrc,period_ns,1
-asrc,power_mw,85.1933
-asrc,setup_slack_ns,-0.020459
+asrc,power_mw,85.204
+asrc,setup_slack_ns,0.025449
 asrc,synth_cells,70580
 asrc,timed_endpoints,43530
-asrc,wire_length_um,485177
+asrc,wire_length_um,485205

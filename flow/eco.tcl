@@ -107,10 +107,11 @@ if {$setup < 0 || $hold < $hold_margin * 1e-12 || $electrical > 0 || [llength $m
   detailed_placement
   check_placement
 
-  # the trunk keeps double width on m6 and m7 only
+  # the trunk is widened on m6 and m7 only
   # at double width on m5 its jogs left six rect-only markers through the router's last passes on
-  # route-3, before and after the eco
-  create_ndr -name clock_trunk_upper -width {M6 *2 M7 *2} -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
+  # route-3, and m7 takes three times the width because the deck bars an even multiple on a
+  # horizontal m7 wire (two M7.W.3 markers on route-4)
+  create_ndr -name clock_trunk_upper -width {M6 *2 M7 *3} -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
   assign_ndr -ndr clock_trunk_upper -net clk_root_net
 
   # every wire is routed afresh from the kept guides

@@ -94,14 +94,23 @@ standard-cell area, macros aside (the macros add 19,902 um²).
      - not recorded
      - 10,523
    * - route-3
-     - ECO's detailed route, stopped on DRT-1231; no final database
-     - 0 at global route; −52.1 routed (flow's extraction)
-     - 0 at global route
-     - +4.6 ps at global route; −8.5 ps routed
+     - sign-off, after the ECO routed every wire afresh
+     - −20.5 (sign-off)
+     - −46.0 (sign-off)
+     - +10.4 ps (sign-off)
      - 0
      - 6 (router, clock trunk)
-     - not recorded
-     - 10,372 at global route
+     - 75,120 placed
+     - 10,452
+   * - route-4
+     - sign-off, ECO with threshold swaps
+     - +25.4 (sign-off)
+     - 0
+     - +9.2 ps (sign-off)
+     - 0
+     - 0 router, 2 deck (M7.W.3)
+     - 75,120 placed
+     - 10,452
 
 The records of these runs are in ``synthesis.rst``, ``placement.rst`` and
 ``clock_tree.rst``, ``route.rst``, ``power_grid.rst`` and ``signoff.rst``; every clock tree run

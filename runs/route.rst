@@ -227,3 +227,56 @@ The ECO's router ended with no marker. On its extraction the new step read
 early registers, but without a list of port registers of its own it slowed
 all 33 leaves of the back-end gate and three SRAM clock buffers, which took
 hold to +0.3 ps, so that step was left out and port skew stays open.
+
+The final stage, the views and a whole sign-off run followed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL asrc (not signed off): 23 passed; failed: routing, drc, slack, electrical; open: clocks
+
+Routing, slack and electrical failed only because their pending rows had
+nothing left to hold. The real misses were these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - route-3
+     - route-4
+     - limit
+   * - setup, func, SS
+     - −20.5 ps
+     - +25.4 ps
+     - 0
+   * - hold, FF
+     - +10.4 ps
+     - +9.2 ps
+     - 0
+   * - slew, SS
+     - 18 pins, 342.8 ps
+     - none over
+     - 320 ps
+   * - router markers
+     - 6 (rect-only, M5)
+     - 0
+     - 0
+   * - DRC deck
+     - passed
+     - 2 M7.W.3 at (113.62, 2.93) and (113.62, 3.18) um
+     - none beyond a stock block's
+   * - port skew, clk, SS
+     - 54.7 ps
+     - 53.2 ps
+     - 50 ps
+   * - static IR drop, VSS
+     - 2.13%
+     - 2.13%
+     - 2.5%
+
+The two deck markers lie where the trunk's M7 runs horizontally near the
+clock pin at double width, an even multiple of the minimum width that M7.W.3
+bars on horizontal M7. The ECO now gives M7 three times the width. The own
+checks read 368.7 ps of insertion and 104.7 ps of skew for ``clk``, RC
+correlation of 47.5%, and 14.8 ps between post-CTS and sign-off setup slack,
+within 25 ps. The stage margins check passed, and scan shift, the four-state
+reset run, the SLVT share (15.29%) and the floorplan check passed.

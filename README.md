@@ -17,80 +17,64 @@ through the channels, the state macros on the east edge, and the logic below.
 
 ## Targets and results
 
-The block is **not signed off**. One whole `signoff run` has read the routed
-block (run route-1, built by the stages of commit c12d0cf): every check gave a
-verdict, and the misses stand in `signoff/pending`. The flow has changed since
-that run (floorplan, clock tree, ECO margins, shift constraints, RTL and
-synthesis). Run route-2, built by the stages of commit 569da9b with the RTL of
-route-1, took the new floorplan and tree to GDS with no router marker; of
-sign-off it has been read for routing, placement, timing and clocks only
-(runs/route.rst). Neither run has the RTL fix of commit 0d2e3a6. The function
-figures come from `make ci` on a clean checkout of commit 959a142.
+The block is **not signed off**. Run route-4 is the latest whole `make signoff`
+(build of commit 318af0c, with the stages through detailed routing of run
+route-3, whose build folder began empty at commit d323bf7 and whose inputs to
+those stages are unchanged since). `signoff run` gave SIGNOFF FAIL with two
+real misses, two M7.W.3 deck markers on the clock trunk and the port skew of
+three registers, and the own scripts miss clock insertion and skew and the RC
+correlation. Run route-5, with the trunk's M7 widened three times for the deck
+markers, had not finished when these figures were written. The records are in
+runs/route.rst. The picture above is of run route-2.
 
-Run route-3 is the first `make signoff` from a clean checkout, with the fixed
-RTL, the new power grid and the ECO of commit 227c9b7. Its stages through
-detailed routing ran at commit d323bf7, whose inputs to them are the same. Its
-ECO stopped in its detailed route on DRT-1231 (a scan pin without an access
-point) in two starts, and in the last start the router was still retrying on
-a second such pin when the session stopped (runs/route.rst), so route-3 has
-no sign-off result.
-
-| target | required | measured | source |
+| target | required | measured (route-4 unless noted) | source |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | met in both modes at every corner on route-1; −4.2 ps on 4 endpoints on route-2 after its hold repair | sign-off |
-| APB clock | 100 MHz, asynchronous | met | sign-off, route-1 |
-| scan shift | 100 MHz | met on the chains, and all 16 shift in simulation; reset-to-output paths missed and are now out of the mode | sign-off, route-1 |
-| hold | 8 ps at FF | met in both modes at every corner on route-2; −9.7 ps at one port register on route-1 | sign-off |
-| port budgets | 450 ps streams in, 500 ps strobes, 400 ps out, 4.5 ns APB | met; one port register 50.8 ps from the mean arrival against 50 ps | sign-off, route-1 and route-2 |
-| clock skew, insertion | 80 ps, 350 ps at SS | 128.3 ps and 432.2 ps (route-1), 144.3 ps and 408.6 ps (route-2), missed | clock script |
-| SLVT share | at most 32% of instances | 14.98% | SLVT script, route-1 |
-| outline | rectangle 1:1 to 1.3:1, 52% at the first floorplan | 247.54 × 222.48 um core, 1.11, 51.8%; 55.1% routed | floorplan script, route-1 |
-| layers | M1 to M7 signal, M8 and M9 power | held; route-2 routes with no marker; from route-3 on, 0.288 um M7 straps stand only under M9 straps, where the via stacks block M7 anyway | sign-off routing, route-1 and route-2 |
-| static IR drop | 2.5% per rail | 121% VDD and 67% VSS at the ring macros, missed; new grid 0.70% VDD and 1.20% VSS by own estimate | sign-off, route-1; runs/power_grid.rst |
-| DRC, LVS | no class of error beyond a stock block's | met on 120 of 598 windows; LVS met | sign-off, route-1 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | met, +25.4 ps in `func`, +263 ps in `shift` | sign-off |
+| APB clock | 100 MHz, asynchronous | met | sign-off |
+| scan shift | 100 MHz | met; all 16 chains shift in simulation | sign-off, scan script |
+| hold | 8 ps at FF | met, +9.2 ps beyond it | sign-off |
+| port budgets | 450 ps streams in, 500 ps strobes, 400 ps out, 4.5 ns APB | met; three state write registers 53.2 ps from the mean clock arrival against 50 ps | sign-off |
+| clock skew, insertion | 80 ps, 350 ps at SS | 104.7 ps and 368.7 ps, missed | clock script |
+| clock slew | 60 ps at TT | 54.2 ps | sign-off |
+| SLVT share | at most 32% of instances | 15.29% | SLVT script |
+| outline | rectangle 1:1 to 1.3:1, 52% at the first floorplan | 247.54 × 222.48 um core, 1.11, 51.8%; 55.4% routed | floorplan script |
+| layers | M1 to M7 signal, M8 and M9 power | held; no router marker | sign-off routing |
+| static IR drop | 2.5% per rail | 1.75% VDD, 2.13% VSS (route-3; same grid and placement) | sign-off |
+| DRC, LVS | no class of error beyond a stock block's | LVS met; 2 M7.W.3 markers on the trunk | sign-off |
+| power | none stated | 85.2 mW at TT on the workload, 64.7 mW of it in the macros (estimate) | sign-off |
 | throughput | at most 64 FIR cycles per sample | 64.000 | bench workload |
-| size | 100,000 cells planned ceiling | 70,590 cells after synthesis | make ci |
-| mutants | 26 of 30 over all, 14 of 20 in control | 30 of 30, 18 of 20 | make ci |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | make ci |
-| RC correlation | 90% of nets over 20 um within 10% of extraction | 47.0% with the RC fitted to that run, missed | RC script, route-1 |
-| post-CTS slack against sign-off | within 25 ps | 22.5 ps | RC script, route-1 |
+| size | 100,000 cells planned ceiling | 70,580 cells after synthesis, 75,120 placed | sign-off |
+| mutants | 26 of 30 over all, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | sign-off |
+| RC correlation | 90% of nets over 20 um within 10% of extraction | 47.5%, missed | RC script |
+| post-CTS slack against sign-off | within 25 ps | 14.8 ps | RC script |
+| stage margins | checked against the final run | pass | margins script |
 
 ## Status
 
 Closed: the specification, interface and review table; the bit-exact model;
 the full RTL at size; the testbench with eleven runs; mutants and coverage in
 CI; both SDCs; the technology setup, synthesis, floorplan, power grid, scan,
-placement, clock tree, routing, ECO and final stages with the hand-off views;
-and a whole sign-off run, in which setup, equivalence, crossings, placement,
-macros, grid, antenna, power, DRC, LVS, corners, parasitics and the constraint
-checks passed. The scan shift simulation, the four-state reset simulation and
-the SLVT share pass on route-1.
+placement, clock tree, routing, ECO and final stages with the hand-off views.
+On route-4, sign-off passed setup and hold in both modes at every corner,
+gate-level runs, equivalence, the RTL match, crossings, placement, macros,
+grid, IR drop, power, LVS, corners, parasitics, slew and the constraint
+checks; scan shift, the four-state reset run, the SLVT share, the floorplan
+check and the stage margins pass.
 
 Open, each in `signoff/pending` with its figure:
 
-- Static IR drop. Route-1's grid had 0.14 um M8 straps that pdngen cut at
-  every macro, so a macro with no bump of its net above it drew its current
-  along one M9 strap (runs/power_grid.rst). The grid now has 1.6 um M8 straps
-  every 5.4 um per net across the whole core, with the rail stacks ending on
-  M7 straps under the M9 straps. An own estimate with route-1's macro powers
-  gives 0.70% on VDD and 1.20% on VSS; sign-off has not yet read it.
+- Two M7.W.3 markers where the trunk's double-width M7 runs horizontally near
+  the clock pin. The ECO now widens M7 three times; run route-5 has not
+  finished.
+- Port skew: three state write registers behind the back-end clock gate are
+  53.2 ps ahead of the mean clock arrival against 50 ps.
 - Clock insertion and skew. Five tree designs missed 350 ps and 80 ps
-  (runs/clock_tree.rst). The best routed insertion is 408.6 ps (route-2) and
-  the best skew 128.3 ps (route-1); the FIR gate's deep tree and the early
-  back-end and SRAM branches limit them.
-- Route-2 misses setup by 4.2 ps on four FIR window endpoints after the ECO's
-  2,341 hold buffers, 9 pins miss the 320 ps slew limit at SS, 21 clock pins
-  below the FIR slices see 79.5 ps of slew at TT against 60 ps, and one
-  back-end port register lies 0.8 ps outside its 50 ps bound. Its routing
-  passes sign-off.
-- Gate-level runs of `fill_late` and the match of the netlist's registers to
-  the RTL, both fixed in the RTL and synthesis after route-1 and not yet
-  through the flow.
-- The ECO's detailed route on route-3 stops on DRT-1231 at scan pins whose
-  nets it did not touch, and a retry that destroys only the failing net moves
-  the error to another pin. Until that is solved no run with the new grid and
-  RTL reaches sign-off.
-- The RC correlation and the stage margins, and the record of a whole run.
+  (runs/clock_tree.rst); route-4 reads 368.7 ps and 104.7 ps. The FIR gate's
+  deep tree and the early back-end and SRAM branches limit them.
+- RC correlation, 47.5% against 90%. Fitted to each net's routed length per
+  layer, the same per-layer RC reaches only 50.8% (route-3), so the spread
+  comes from coupling that a per-layer RC cannot carry.
 
 RTL freeze is declared at commit 0d2e3a6. Its last two changes came from the
 whole sign-off run: the ring macros are cleared after `rst_n`, because

@@ -84,7 +84,8 @@ route: $(BUILD)/7_route.odb
 
 # eco on the routed database, with the routed parasitics extracted in a session of their own
 # then threshold swaps on the new route's extraction, which keep every pin and wire in place
-$(STAMPS)/eco.hash: FORCE flow/eco.tcl flow/eco_gates.tcl flow/eco_vt.tcl flow/stage_margins.tcl flow/extract.tcl $(BUILD)/7_route.odb \
+$(STAMPS)/eco.hash: FORCE flow/eco.tcl flow/eco_gates.tcl flow/eco_vt.tcl flow/scripts/clock_branches.tcl \
+  flow/stage_margins.tcl flow/extract.tcl $(BUILD)/7_route.odb \
   $(SDC) $(TECH_FILES)
 	$(stamp)
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.hash

@@ -575,6 +575,17 @@ clocked about 35 ps (slow corner) or 20 ps (fast corner) ahead of the flops, so
 that the macros' 50 ps input hold needs few hold buffers. That lead is part of
 the 80 ps skew budget. ``pclk`` has its own small tree in the south.
 
+The tree is built on the placement estimate, and the routed wires move its
+branches, so the ECO balances them again on the extraction of the routed
+block. A clock gate whose registers lead the free registers' mean by more
+than 20 ps is hung on a later net of the register tree before the ECO's fresh
+route. After that route, a gate whose registers lag the free registers' mean
+by more than 15 ps gets SLVT buffers in its tree, and an SRAM clock buffer
+whose macros lead it by more than 50 ps takes the RVT flavour. The flavours
+share one layout, so these swaps move no pin or wire. The threshold-swap
+step's setup repair also swaps cells on a failing path's launch clock, which
+gave the trunk's two buffers SLVT on route-5.
+
 Power
 -----
 

@@ -111,8 +111,27 @@ standard-cell area, macros aside (the macros add 19,902 um²).
      - 0 router, 2 deck (M7.W.3)
      - 75,120 placed
      - 10,452
+   * - route-5
+     - sign-off, ECO with clock gates hung again on the extracted tree
+     - +19.2 (sign-off)
+     - 0
+     - +1.7 ps (sign-off)
+     - 0
+     - 0 router, deck passed
+     - 75,088 placed
+     - 10,449
+   * - route-6
+     - sign-off, route-5 with clock branches balanced by threshold flavour
+     - +19.8 (sign-off)
+     - 0
+     - +1.6 ps (sign-off)
+     - 0
+     - 0 router, deck passed
+     - 75,088 placed
+     - 10,449
 
 The records of these runs are in ``synthesis.rst``, ``placement.rst`` and
-``clock_tree.rst``, ``route.rst``, ``power_grid.rst`` and ``signoff.rst``; every clock tree run
-missed the insertion and skew limits. The
+``clock_tree.rst``, ``route.rst``, ``power_grid.rst`` and ``signoff.rst``. Every clock tree
+run missed the insertion and skew limits on its own; route-6 met them once the ECO had
+balanced the branches on the routed extraction (``route.rst``). The
 testbench and mutant runs are recorded in ``verification.rst``.

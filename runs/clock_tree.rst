@@ -159,3 +159,18 @@ insertion, the back-end branch 45 ps before it, and the SRAMs lead the mean by
 23 to 65 ps against the 35 ps planned. The next tree therefore needs the FIR
 gate's own tree made shallower (its 2,450 registers in one tree of three
 levels behind the gate), and the back-end and SRAM branches hung later.
+
+Balance on the routed extraction
+--------------------------------
+
+The tree stage itself still builds tree cts-E. Runs route-5 and route-6 balance
+its branches in the ECO instead, on the extraction of the routed block, where
+the placement estimate no longer misleads. On route-5 the ECO hung the
+back-end and input gates on a later tree net (they led the free registers by
+47.0 and 40.0 ps), which took port skew from 53.2 to 26.3 ps. On route-6 the
+threshold-swap step gave the FIR gate's 132 tree buffers SLVT (its registers
+lagged by 24.4 ps) and the two SRAM clock buffers on the trunk's end RVT
+(their macros led by 59 to 63 ps). The own report then read 347.7 ps of
+insertion and 67.8 ps of skew at the slow corner, within 350 and 80 ps for the
+first time (``route.rst``). The insertion is now set by the free registers'
+latest leaf, 2.3 ps inside the limit.

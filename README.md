@@ -10,44 +10,44 @@ named `asrc`, with its registers behind APB on an asynchronous 100 MHz clock.
 
 ![routed layout](runs/asrc_route.png)
 
-The picture shows the routed block of run route-2 on M5 (red, upright), M6
-(blue) and M7 (green) over the macro outlines: the ring column on the west
-edge, the coefficient pairs along the north edge with their slices routed
-through the channels, the state macros on the east edge, and the logic below.
+The picture shows the routed block of runs route-5 and route-6 (one layout) on
+M5 (red, upright), M6 (blue) and M7 (green) over the macro outlines: the ring
+column on the west edge, the coefficient pairs along the north edge with their
+slices routed through the channels, the state macros on the east edge, and the
+logic below.
 
 ## Targets and results
 
-The block is **not signed off**. Run route-4 is the latest whole `make signoff`
-(build of commit 318af0c, with the stages through detailed routing of run
-route-3, whose build folder began empty at commit d323bf7 and whose inputs to
-those stages are unchanged since). `signoff run` gave SIGNOFF FAIL with two
-real misses, two M7.W.3 deck markers on the clock trunk and the port skew of
-three registers, and the own scripts miss clock insertion and skew and the RC
-correlation. Run route-5, with the trunk's M7 widened three times for the deck
-markers, had not finished when these figures were written. The records are in
-runs/route.rst. The picture above is of run route-2.
+Run route-6 is the latest whole `make signoff`, on the build of commit f5a32fb.
+Its build folder began empty at commit e7b7cb9 (run route-5); the ECO of commit
+d7e1b0a and the threshold-swap step of commit 4dc557b ran on it, and no input
+of the stages before them changed. `signoff run` gave SIGNOFF PASS (28 checks
+passed, 6 not applicable), and every own script passes but the RC
+correlation. The block is therefore **not signed off**: the RC correlation
+target is missed and stays open. The records are in runs/route.rst, and the
+worst setup and hold paths in runs/route-6_paths.txt.
 
-| target | required | measured (route-4 unless noted) | source |
+| target | required | measured (route-6) | source |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | met, +25.4 ps in `func`, +263 ps in `shift` | sign-off |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | met, +19.8 ps in `func`, +255 ps in `shift` | sign-off |
 | APB clock | 100 MHz, asynchronous | met | sign-off |
 | scan shift | 100 MHz | met; all 16 chains shift in simulation | sign-off, scan script |
-| hold | 8 ps at FF | met, +9.2 ps beyond it | sign-off |
-| port budgets | 450 ps streams in, 500 ps strobes, 400 ps out, 4.5 ns APB | met; three state write registers 53.2 ps from the mean clock arrival against 50 ps | sign-off |
-| clock skew, insertion | 80 ps, 350 ps at SS | 104.7 ps and 368.7 ps, missed | clock script |
+| hold | 8 ps at FF | met, +1.6 ps beyond it | sign-off |
+| port budgets | 450 ps streams in, 500 ps strobes, 400 ps out, 4.5 ns APB | met; port registers within 26.3 ps of the mean clock arrival (50 ps) | sign-off |
+| clock skew, insertion | 80 ps, 350 ps at SS | 67.8 ps and 347.7 ps, met | clock script |
 | clock slew | 60 ps at TT | 54.2 ps | sign-off |
-| SLVT share | at most 32% of instances | 15.29% | SLVT script |
+| SLVT share | at most 32% of instances | 15.47% | SLVT script |
 | outline | rectangle 1:1 to 1.3:1, 52% at the first floorplan | 247.54 × 222.48 um core, 1.11, 51.8%; 55.4% routed | floorplan script |
 | layers | M1 to M7 signal, M8 and M9 power | held; no router marker | sign-off routing |
-| static IR drop | 2.5% per rail | 1.75% VDD, 2.13% VSS (route-3; same grid and placement) | sign-off |
-| DRC, LVS | no class of error beyond a stock block's | LVS met; 2 M7.W.3 markers on the trunk | sign-off |
-| power | none stated | 85.2 mW at TT on the workload, 64.7 mW of it in the macros (estimate) | sign-off |
+| static IR drop | 2.5% per rail | 2.31% | sign-off |
+| DRC, LVS | no class of error beyond a stock block's | met | sign-off |
+| power | none stated | 85.6 mW at TT on the workload, 64.7 mW of it in the macros (estimate) | sign-off |
 | throughput | at most 64 FIR cycles per sample | 64.000 | bench workload |
-| size | 100,000 cells planned ceiling | 70,580 cells after synthesis, 75,120 placed | sign-off |
+| size | 100,000 cells planned ceiling | 70,580 cells after synthesis, 75,088 placed | sign-off |
 | mutants | 26 of 30 over all, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | sign-off |
-| RC correlation | 90% of nets over 20 um within 10% of extraction | 47.5%, missed | RC script |
-| post-CTS slack against sign-off | within 25 ps | 14.8 ps | RC script |
+| RC correlation | 90% of nets over 20 um within 10% of extraction | 47.7%, missed | RC script |
+| post-CTS slack against sign-off | within 25 ps | 9.2 ps | RC script |
 | stage margins | checked against the final run | pass | margins script |
 
 ## Status
@@ -56,25 +56,28 @@ Closed: the specification, interface and review table; the bit-exact model;
 the full RTL at size; the testbench with eleven runs; mutants and coverage in
 CI; both SDCs; the technology setup, synthesis, floorplan, power grid, scan,
 placement, clock tree, routing, ECO and final stages with the hand-off views.
-On route-4, sign-off passed setup and hold in both modes at every corner,
-gate-level runs, equivalence, the RTL match, crossings, placement, macros,
-grid, IR drop, power, LVS, corners, parasitics, slew and the constraint
-checks; scan shift, the four-state reset run, the SLVT share, the floorplan
-check and the stage margins pass.
+On route-6 every check of `signoff run` passed in both modes at every corner,
+among them setup, hold, port skew, clock slew, gate-level runs, equivalence,
+the RTL match, crossings, placement, macros, grid, IR drop, power, DRC, LVS and
+the constraint checks; the own scripts for clock insertion and skew, scan
+shift, the four-state reset runs, the SLVT share, the floorplan and the stage
+margins pass. The ECO balances the clock branches on the routed extraction
+(doc/spec.rst, Clocking).
 
-Open, each in `signoff/pending` with its figure:
+Open, in `signoff/pending` with its figure:
 
-- Two M7.W.3 markers where the trunk's double-width M7 runs horizontally near
-  the clock pin. The ECO now widens M7 three times; run route-5 has not
-  finished.
-- Port skew: three state write registers behind the back-end clock gate are
-  53.2 ps ahead of the mean clock arrival against 50 ps.
-- Clock insertion and skew. Five tree designs missed 350 ps and 80 ps
-  (runs/clock_tree.rst); route-4 reads 368.7 ps and 104.7 ps. The FIR gate's
-  deep tree and the early back-end and SRAM branches limit them.
-- RC correlation, 47.5% against 90%. Fitted to each net's routed length per
+- RC correlation, 47.7% against 90%. Fitted to each net's routed length per
   layer, the same per-layer RC reaches only 50.8% (route-3), so the spread
   comes from coupling that a per-layer RC cannot carry.
+
+Known weaknesses:
+
+- Hold at FF is met by 1.6 ps beyond the 8 ps of uncertainty, on scan paths
+  into the input gate's registers, whose clock the ECO moved; the ECO's hold
+  repair reads the moved clock pins without their new wire.
+- Clock insertion is 2.3 ps inside its limit, set by the free registers.
+- The tree stage alone misses insertion and skew (runs/clock_tree.rst); the
+  limits are met only after the ECO's balance.
 
 RTL freeze is declared at commit 0d2e3a6. Its last two changes came from the
 whole sign-off run: the ring macros are cleared after `rst_n`, because
@@ -107,9 +110,9 @@ the placed database.
 
 `make signoff` rebuilds the block from the checkout to GDS, writes the hand-off
 views, runs `signoff run` in both modes at every corner and then the project's
-own scripts, which stand in for what the command does not measure. It takes
-about four hours on 8 threads. Only SIGNOFF PASS from that command, with every
-own script passing, signs the block off.
+own scripts, which stand in for what the command does not measure. It took
+about two and a half hours on 8 threads for run route-5. Only SIGNOFF PASS
+from that command, with every own script passing, signs the block off.
 
 | command | result |
 |---|---|

@@ -76,6 +76,11 @@ Known weaknesses:
   into the input gate's registers, whose clock the ECO moved; the ECO's hold
   repair reads the moved clock pins without their new wire.
 - Clock insertion is 2.3 ps inside its limit, set by the free registers.
+  The trunk's two buffers are SLVT, not LVT as planned, because the
+  threshold-swap step's setup loop also swaps cells on a path's launch clock;
+  insertion was not measured with them in LVT.
+- The trunk's M7 is three times the minimum width, not double as planned,
+  because the deck bars an even multiple of the width on horizontal M7.
 - The tree stage alone misses insertion and skew (runs/clock_tree.rst); the
   limits are met only after the ECO's balance.
 

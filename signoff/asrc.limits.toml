@@ -86,3 +86,9 @@ fakeram7_64x256 = 2.0
 [[goal]]
 figure = "bench_fir_cycles_per_sample"
 max = 64.0
+
+# outline at RTL freeze: 52% utilization of the frozen netlist and the macros gives a
+# 247.54 x 222.48 um core and a 251.86 x 226.80 um die
+[[goal]]
+figure = "die_area_um2"
+max = 57125.0

@@ -57,7 +57,7 @@ set_output_delay {*}$apb_clock -max 4500 $apb_outputs
 
 # scan ports are idle here but still drive and end real paths, so they keep
 # the budgets of the other ports of their chain's clock
-foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} {
+foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13} {
   lappend core_scan_inputs scan_in\[$chain\]
   lappend core_scan_outputs scan_out\[$chain\]
 }
@@ -65,10 +65,10 @@ set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_inputs]
 set_input_delay {*}$core_clock -max 450 [get_ports $core_scan_inputs]
 set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_outputs]
 set_output_delay {*}$core_clock -max 400 [get_ports $core_scan_outputs]
-set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[15]}]
-set_input_delay {*}$apb_clock -max 4500 [get_ports {scan_in[15]}]
-set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[15]}]
-set_output_delay {*}$apb_clock -max 4500 [get_ports {scan_out[15]}]
+set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[14] scan_in[15]}]
+set_input_delay {*}$apb_clock -max 4500 [get_ports {scan_in[14] scan_in[15]}]
+set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[14] scan_out[15]}]
+set_output_delay {*}$apb_clock -max 4500 [get_ports {scan_out[14] scan_out[15]}]
 
 # resets are asynchronous, and assertion must reach every synchronizer and
 # port gate within one core cycle

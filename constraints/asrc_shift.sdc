@@ -28,8 +28,8 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set apb_clock [at_mean_arrival pclk]
 
-# scan chains 0 to 14 shift on clk, chain 15 on pclk
-foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} {
+# scan chains 0 to 13 shift on clk, chains 14 and 15 on pclk
+foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13} {
   lappend core_scan_inputs scan_in\[$chain\]
   lappend core_scan_outputs scan_out\[$chain\]
 }
@@ -37,10 +37,10 @@ set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_inputs]
 set_input_delay {*}$core_clock -max 4500 [get_ports $core_scan_inputs]
 set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_outputs]
 set_output_delay {*}$core_clock -max 4500 [get_ports $core_scan_outputs]
-set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[15]}]
-set_input_delay {*}$apb_clock -max 4500 [get_ports {scan_in[15]}]
-set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[15]}]
-set_output_delay {*}$apb_clock -max 4500 [get_ports {scan_out[15]}]
+set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[14] scan_in[15]}]
+set_input_delay {*}$apb_clock -max 4500 [get_ports {scan_in[14] scan_in[15]}]
+set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[14] scan_out[15]}]
+set_output_delay {*}$apb_clock -max 4500 [get_ports {scan_out[14] scan_out[15]}]
 
 # functional ports follow the tester at the shift clock
 set core_inputs [get_ports {s_valid s_data[*] s_stream[*] fs_in[*] fs_out[*] m_ready}]

@@ -123,8 +123,9 @@ dict for {flop root} $domain {
     lappend apb_flops $flop
   }
 }
-set chains [lmap strip [strips $core_flops 15] {settle_synchronizers [serpentine $strip]}]
-lappend chains [settle_synchronizers [serpentine $apb_flops]]
+# fourteen clk chains and two pclk chains keep the longest chain near the mean of all sixteen
+set chains [lmap strip [strips $core_flops 14] {settle_synchronizers [serpentine $strip]}]
+lappend chains {*}[lmap strip [strips $apb_flops 2] {settle_synchronizers [serpentine $strip]}]
 
 # stitch
 # SDFH has only QN, so every stage inverts and the tester sees alternate bits flipped

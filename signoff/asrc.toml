@@ -33,10 +33,22 @@ driver = "BUFx2_ASAP7_75t_R"
 
 # scan ports in functional mode, at the budgets of the other ports of their chain's clock
 [[timing.port]]
+name = "scan_in[14]"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
 name = "scan_in[15]"
 modes = ["func"]
 input_ns = [0.0, 4.5]
 driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out[14]"
+modes = ["func"]
+output_ns = [0.0, 4.5]
+load_ff = 4.0
 
 [[timing.port]]
 name = "scan_out[15]"

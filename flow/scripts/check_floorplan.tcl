@@ -385,9 +385,9 @@ foreach flop $scan_flops {
 }
 
 set chained [dict create]
-set core_lengths {}
+set lengths {}
 for {set index 0} {$index < 16} {incr index} {
-  set clock [expr {$index < 15 ? "clk" : "pclk"}]
+  set clock [expr {$index < 14 ? "clk" : "pclk"}]
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
     miss "scan_in\[$index\] is missing or unconnected"
@@ -425,21 +425,25 @@ for {set index 0} {$index < 16} {incr index} {
   if {$last ne "" && $last in $first_stages} {
     miss "chain $index ends on the synchronizer stage [$last getName]"
   }
-  if {$index < 15} {
-    lappend core_lengths $length
-  }
+  lappend lengths $length
   puts [format "     chain %2d: %4d flops on %s" $index $length $clock]
 }
 if {[dict size $chained] != [llength $scan_flops]} {
   miss "[expr {[llength $scan_flops] - [dict size $chained]}] scan flops are in no chain"
 }
-if {[llength $core_lengths] == 15 && [tcl::mathfunc::min {*}$core_lengths] > 0} {
-  set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
-  if {$spread > 1} {
-    miss "the clk chains differ by $spread flops"
+# the longest chain sets the shift time, so it must lie within 10% of the mean
+if {[llength $lengths] == 16 && [tcl::mathfunc::min {*}$lengths] > 0} {
+  set mean [expr {[tcl::mathop::+ {*}$lengths] / 16.0}]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  if {$longest > 1.1 * $mean} {
+    miss [format "the longest chain holds %d flops, %.1f%% over the mean of %.1f" $longest \
+      [expr {100.0 * ($longest / $mean - 1.0)}] $mean]
   } else {
-    pass "16 chains, clk chains within one flop of each other"
+    pass [format "16 chains, the longest (%d flops) %.1f%% over the mean of %.1f" $longest \
+      [expr {100.0 * ($longest / $mean - 1.0)}] $mean]
   }
+} else {
+  miss "not every chain was traced, or one is empty"
 }
 
 if {$misses} {

@@ -74,7 +74,8 @@
       "+test=overload",
       "+test=long_stall",
       "+test=engine_stop +pclk_ns=10.02",
-      "+test=scan_reset +scan_mode=1"
+      "+test=scan_reset +scan_mode=1",
+      "+test=clip_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -47,6 +47,11 @@ held until ``s_ready`` takes it.
      - A read as for 09 whose data is judged only by the checks below, for
        registers whose value depends on the block's latencies, such as
        ``STATUS`` while the engine stops.
+   * - 0B
+     - A read as for 0A that the master drops when ``presetn`` falls before it
+       ends, as a master that ``presetn`` resets too would: ``apb_psel`` falls
+       at the next falling edge of ``pclk`` and the transfer has no outcome to
+       judge.
    * - 02 to 05
      - The reset pin changes 0.3 ``clk`` periods after edge ``c``, between two
        edges. A pulse shorter than 40 ns fails the run as a case error.
@@ -75,7 +80,8 @@ Every run starts with the same sequence, before cycle 0.
    * - ``rst_n`` released
      - a word offered in the first cycle is taken only after ``s_ready`` rises.
        A read of ``PERF_SAMPLES`` in the first ``pclk`` cycle ends with
-       ``PSLVERR``, and after ``CORE_READY`` reads 1 it completes without.
+       ``PSLVERR`` (without ``scan_mode``, by the first-cycle rule below), and
+       after ``CORE_READY`` reads 1 it completes without.
        ``STATUS`` settles to 0x3.
    * - register check
      - reset values of every read-write and status register, ``PSLVERR`` on
@@ -125,6 +131,12 @@ The finding column names the design review finding that a check covers.
        next edge and completes at the one after.
      - Resets, Outcome where requests meet
      - R7
+   * - a ``TRK_IN`` or ``TRK_OUT`` read held over a ``presetn`` release that
+       ends without ``PSLVERR`` reads 0, since the core holds its trackers at
+       their initial state while it sees ``presetn`` and ``ENGINE_EN`` reads 0
+       after the release
+     - Resets, Ratio tracking
+     -
    * - ``m_valid``, ``m_data`` and ``m_stream`` held while ``m_ready`` is low,
        unless ``rst_n`` falls
      - Stream output
@@ -185,10 +197,20 @@ a case should keep its APB records out of these windows.
      - ``PSLVERR``
      - ``rst_n`` low for 40 ns, or released less than 2 + D ``clk`` cycles
        before the setup
+   * - core or coefficient access set up in the first ``pclk`` cycle after
+       ``rst_n`` is released
+     - ``PSLVERR``
+     - the setup edge is the first or second ``pclk`` edge after the release,
+       without ``scan_mode``: the APB side sees the release only through its
+       two-stage synchronizer, so ``CORE_READY`` cannot yet read 1
    * - core access, core up
      - no error
      - 200 ns after both resets are released, or after ``STATUS.CORE_READY``
-       has read 1
+       has read 1, or at any time after a ``presetn`` pulse that fell while
+       the core was up and ``rst_n`` has not fallen since: ``presetn`` resets
+       the APB side alone. This holds for a snapshot read held over the
+       ``presetn`` release too, which is decoded again once the APB tree has
+       released and completes normally.
    * - coefficient access, core up, engine running
      - ``PSLVERR``
      - ``CTRL.ENGINE_EN`` written 1 at least 100 ns before
@@ -204,7 +226,7 @@ a case should keep its APB records out of these windows.
      - ends within four ``pclk`` cycles, three for the APB side to see the
        reset and one to answer
      - always (C3)
-   * - any access during which ``presetn`` falls
+   * - any other access during which ``presetn`` falls
      - either
      -
 
@@ -285,6 +307,27 @@ Each run is listed in ``design.json`` by its plusargs.
        over the ``presetn`` release of the preamble completes D + 2 edges after
        it. Every word and status bit is as without ``scan_mode``.
      - Modes and test, R7
+   * - ``+test=clip_reset``
+     - The 64 words of stored phase 3 are loaded over APB as a square wave of
+       64 taps at +32767 and −32768, and one word is read back. Streams 0 and 1
+       carry square waves of 64 bits in two alignments, in frames of exactly
+       3,000 cycles with ``fs_out`` 1,229 cycles after ``fs_in``, so every
+       sample lies at phase 3 with α = 2042 and the FIR clips (36 samples each
+       way in the model) and the half-band clips (26 up, 18 down). Every word
+       is compared with the model; the remodulator overloads, and the
+       ``presetn`` pulses below clear ``OVERLOAD``. Then, in the quiet part of a
+       frame with strobes and words going on: a ``TRK_IN0`` read is still
+       waiting when ``rst_n`` falls and ends with ``PSLVERR`` 29 ns after the
+       fall; a ``TRK_IN0`` read set up in the first ``pclk`` cycle after the
+       release (the release 0.07 ``clk`` periods before a ``pclk`` edge) must
+       end with ``PSLVERR``, a ``LAG`` read behind it with no wait state, and
+       ``TRK_IN0`` reads 0 without error 400 cycles later. A ``TRK_IN0`` read
+       is still waiting when ``presetn`` falls, held over the release, and must
+       end without ``PSLVERR`` and read 0. At a second ``presetn`` pulse the
+       master drops the waiting read, and a ``TRK_IN0`` read in the first
+       ``pclk`` cycle after the release must wait out the APB tree and end
+       without ``PSLVERR`` with 0, with a ``LAG`` read behind it.
+     - FIR, Back end, Resets, Outcome where requests meet, C3, Crossings
 
 The run ends when every strobe, word and control record has been played and
 every expected word has arrived, and 1,000 quiet cycles have passed. The status
@@ -339,11 +382,53 @@ engine stop. The two survivors cannot be seen at the ports or registers:
        mutant is equivalent, and its proof does not end within the check's
        time.
 
-Coverage is 99.63% of lines and 99.40% of branches. The ``scan_mode`` bypass of
-the reset synchronizers is now reached by the ``scan_reset`` run. The clips of
-the FIR accumulator and of the half-band are still not reached, because they
-need a coefficient set with taps near full scale at one phase, which the
-shipped prototype never gives, and no run loads one.
+With ``clip_reset`` the mutant check still catches 30 of 30 and 18 of 20, with
+the same two survivors.
+
+Coverage is 100% of lines (1,090) and of branches (498), with the comb's clip
+left out as ``signoff/asrc.toml`` explains. Without ``clip_reset`` it was
+99.63% and 99.40%: the FIR accumulator's clip in both directions
+(``rtl/asrc_fir_acc.sv`` lines 193 to 196) and the half-band's clip arm
+(``rtl/asrc_halfband.sv`` line 64) were not reached, because the shipped
+prototype never has taps near full scale at one phase. ``clip_reset`` loads such
+a phase over APB, and the generator stops unless both clips act in both
+directions in its expected words. The ``scan_mode`` bypass of the reset
+synchronizers is reached by the ``scan_reset`` run.
+
+The exact clip levels are not observable at the ports. A clipped FIR or
+half-band sample is at least 2^23, eight times the remodulator's full scale of
+2^20, so its integrators clip and it overloads and restarts from zero within
+the job, which erases a small difference in the clipped value. On the model,
+the positive level of either clip lowered by up to 2^20, or the negative level
+raised by up to 2^16, changes no word of ``clip_reset``, and even isolated
+clipped samples in a calm signal need an error of about 2^16 to 2^17 before a
+word changes.
+Changed in a copy of the RTL, ``clip_reset`` fails when either FIR clip wraps
+instead of saturating, when the positive FIR clip gives 0x400000, and when the
+half-band clip wraps, but passes with the positive FIR clip at 0x700000 or
+0x7FFFF0 and the half-band clip 15 below full scale. ``clip_reset`` therefore
+shows that both clips saturate rather than wrap and that the chain after them
+matches the model on clipped samples, not that each clip gives exactly
+``0x7FFFFF`` and ``0x800000``.
+
+The snapshot cases of ``clip_reset`` catch faults that every earlier run
+missed. Changed in a copy of the RTL: an APB side that sees the ``rst_n``
+release without its synchronizer fails the first-cycle rule in the preamble of
+every run without ``scan_mode``; an APB side that takes the core for down
+after its own reset ends the ``TRK_IN0`` read held over the first ``presetn``
+release with ``PSLVERR``; and a snapshot request flag that ``presetn`` does not
+clear leaves that read waiting for ever. The first two passed every run before
+the rules for the first ``pclk`` cycle after a release and for a core kept up
+through ``presetn`` were added, the third for want of a snapshot read held
+over a ``presetn`` release.
+
+The first-cycle cases depend on the phase of ``pclk``: ``clip_reset`` places each
+release 0.07 ``clk`` periods before a ``pclk`` edge at the default clocks, and
+with another ``+pclk_ns`` its reads would fall in a later cycle. ``clip_reset``
+has not yet run on the synthesized or final netlist.
+
+The bench has twelve runs, the most that the sign-off command allows, so a
+further case has to extend an existing run or its case generation.
 
 Gate-level and scan runs
 ------------------------

@@ -22,6 +22,7 @@ LAG = 384
 START = 1500
 MARGIN = 500
 OP_POLL = 0x0A
+OP_DROP = 0x0B
 
 # word placement, in cycles around the strobes of the word's group
 AFTER_IN = 600
@@ -89,6 +90,8 @@ class Run:
     real: dict = field(default_factory=dict)
     before_first: dict = field(default_factory=dict)
     allowed: tuple = ()
+    patterns: dict = field(default_factory=dict)
+    clips: tuple = ()
 
     def strobes(self):
         events = {}
@@ -110,6 +113,13 @@ class Source:
         self.content = {}
 
     def data(self, s, first):
+        # a square wave of (period, offset) in place of a tone: bit i is set while
+        # (i + offset) mod period lies in the first half of the period
+        if s in self.run.patterns:
+            period, offset = self.run.patterns[s]
+            index = (first + offset + np.arange(am.WORD_BITS)) % period
+            bits = (index < period // 2).astype(np.uint8)
+            return int.from_bytes(np.packbits(bits, bitorder="little").tobytes(), "little")
         stored = self.content.get(s)
         if stored is None or len(stored) < first + am.WORD_BITS:
             amplitude, frequency = self.run.tones.get(s, tone(s))
@@ -223,6 +233,49 @@ def verify(run, model):
                     for job in model.jobs[s])
         if early < count:
             raise RuntimeError(f"{run.name}: stream {s} has {early} normal words before W0")
+
+    # the FIR clip and the half-band clip must act in both directions
+    if run.clips:
+        counts = clip_counts(model, run.clips)
+        if min(counts.values()) == 0:
+            raise RuntimeError(f"{run.name}: clips {counts}")
+        run.clip_counts = counts
+
+
+def clip_counts(model, streams):
+    """Samples that sat24 clips in the FIR and in the half-band, found by playing the jobs as
+    Model.outputs does with the sums taken before the clip."""
+    high, low = (1 << 23) - 1, -(1 << 23)
+    counts = {"fir_high": 0, "fir_low": 0, "halfband_high": 0, "halfband_low": 0}
+    for s in streams:
+        state = am.BackState()
+        overloaded = False
+        for job in model.jobs[s]:
+            if job.zero_state or overloaded:
+                state = am.BackState()
+            samples = [0] * am.SAMPLES
+            if not job.silent:
+                fir = model.fir(job.coef_version)
+                samples = []
+                for i in range(am.SAMPLES):
+                    position = (job.position + i * job.step) & am.MASK36
+                    a, b = fir.sums(job.ring, position)
+                    alpha = position & 4095
+                    total = (4096 * a + alpha * (b - a) + 2048) >> 12
+                    counts["fir_high"] += total > high
+                    counts["fir_low"] += total < low
+                    samples.append(am.sat24(total))
+                assert samples == fir.samples(job.ring, job.position, job.step)
+            history = list(state.halfband)
+            for u in samples:
+                h1, h2, h3, h4, h5 = history
+                total = (3 * u - 25 * h1 + 150 * h2 + 150 * h3 - 25 * h4 + 3 * h5 + 128) >> 8
+                counts["halfband_high"] += total > high
+                counts["halfband_low"] += total < low
+                history = [u, h1, h2, h3, h4]
+            _, count = am.back_end(state, samples)
+            overloaded = count > 0
+    return counts
 
 
 # control records
@@ -576,6 +629,111 @@ def scan_reset():
                extra_words=((pulse, 2, 0x0F0F),))
 
 
+# coefficient set near full scale at one stored phase, and inputs that match it
+CLIP_PERIOD = 64
+CLIP_FRAME = 3000
+CLIP_OFFSET = 1229
+
+
+def full_scale(phase):
+    """The prototype with the 1,024 taps of stored phase `phase` replaced by a square wave of
+    CLIP_PERIOD taps at +32767 and -32768, and the indices of its 64 words."""
+    words = WORDS.copy()
+    changed = set()
+    for tap in range(prototype.STORED_TAPS):
+        word, lane = prototype.address(tap, phase)
+        words[word, lane] = 32767 if tap % CLIP_PERIOD < CLIP_PERIOD // 2 else -32768
+        changed.add(word)
+    return words, sorted(changed)
+
+
+def release_cycle(earliest):
+    """The first cycle from `earliest` on after which a pclk edge comes 0.07 clk periods after the
+    reset pin changes, so a transfer recorded in that cycle has its setup phase in the first pclk
+    cycle after the release (pclk edges follow cycles 9, 19, 29 and so on at the default clocks)."""
+    return earliest + (9 - earliest) % 10
+
+
+def clip_reset():
+    first = 23000
+    streams = [0, 1]
+    fs_in = {0: periodic(first + START, Fraction(CLIP_FRAME), first + START + 80 * CLIP_FRAME)}
+    fs_out = {0: [t + CLIP_OFFSET for t in fs_in[0]]}
+
+    # with equal frames every sample of every job lies at one phase and fraction
+    fraction = (CLIP_OFFSET << 26) // (16 * CLIP_FRAME)
+    phase, alpha = (fraction >> 12) & 15, fraction & 4095
+    assert (phase, alpha) == (3, 2042)
+    words, changed = full_scale(phase)
+
+    # the phase's 64 words over APB while stopped, as two runs of consecutive words
+    control = [(0, am.OP_READY_HIGH, 0, 0)]
+    cycle = 200
+    for index in changed:
+        if index == changed[0] or index != previous + 1:
+            control.append(write(cycle, am.ADDR_COEF_ADDR, index))
+            cycle += 40
+        for i, v in enumerate(prototype.coef_data(words[index].reshape(1, -1))):
+            control.append(write(cycle, am.ADDR_COEF_DATA + 4 * i, v))
+            cycle += 40
+        previous = index
+    cycle += 300
+    control.append(write(cycle, am.ADDR_COEF_ADDR, changed[33]))
+    for i, v in enumerate(prototype.coef_data(words[changed[33]].reshape(1, -1))):
+        control.append(read(cycle + 100 * (i + 1), am.ADDR_COEF_READ + 4 * i, v))
+    assert cycle + 1000 < first - 450
+    control += setup(mask(streams), first=first - 450)[1:]
+
+    patterns = {0: (CLIP_PERIOD, 20), 1: (CLIP_PERIOD, 44)}
+    end = fs_in[0][-1] + CLIP_FRAME
+    trial = Run("clip_reset", "", fs_in, fs_out, control, end, sources=tuple(streams), patterns=patterns)
+    filled = next(job for job in simulate(trial, am.NOMINAL, end).jobs[0] if not job.silent)
+    frame = next(i for i, t in enumerate(fs_in[0]) if t > filled.checked) + 8
+
+    # each pulse falls 510 cycles after an fs_in strobe, when the jobs of the frame before have
+    # left for every latency set and the next fs_out is 719 cycles away, while a TRK_IN0 read set
+    # up 10 to 20 cycles after its record waits for the snapshot that takes about 30 cycles
+    def pulse(index, assert_op, release_op):
+        low = fs_in[0][index] + 510
+        release = release_cycle(low + 100)
+        return low, release, [(low, assert_op, 0, 0), (release, release_op, 0, 0)]
+
+    # rst_n: the read ends with PSLVERR, a TRK_IN0 read in the first pclk cycle after the release
+    # ends with PSLVERR, an APB-side read behind it has no wait state, and TRK_IN0 reads 0 later
+    low, release, records = pulse(frame, am.OP_RST_ASSERT, am.OP_RST_RELEASE)
+    control += [read(low - 24, am.ADDR_TRK)] + records
+    control += [read(release, am.ADDR_TRK, 0), read(release + 1, am.ADDR_LAG, LAG),
+                read(release + 400, am.ADDR_TRK, 0)]
+    extra = [(low, 0, (1 << 128) - 1), (release, 1, 0x0F0F)]
+
+    # presetn, twice: the first waiting read is held over the release by the master and must end
+    # without PSLVERR and read 0, the second is dropped by the master when presetn falls and a
+    # TRK_IN0 read follows in the first pclk cycle after the release
+    for index, op in ((frame + 3, OP_POLL), (frame + 6, OP_DROP)):
+        low, release, records = pulse(index, am.OP_PRESET_ASSERT, am.OP_PRESET_RELEASE)
+        control += [(low - 24, op, am.ADDR_TRK, 0)] + records
+        if op == OP_DROP:
+            control += [read(release, am.ADDR_TRK, 0), read(release + 1, am.ADDR_LAG, am.LAG_RESET)]
+        extra.append((low + 60, 1, 0x5A5A))
+        again = fs_in[0][index] + 1800
+        control += [write(again, am.ADDR_LAG, LAG), write(again + 100, am.ADDR_STREAM_EN, mask(streams)),
+                    write(again + 200, am.ADDR_CTRL, 1)]
+
+    stop = fs_in[0][frame + 10]
+    fs_in = {0: [t for t in fs_in[0] if t < stop]}
+    fs_out = {0: [t for t in fs_out[0] if t < stop]}
+    control += closing(stop)
+    return Run("clip_reset", "Stored phase 3 is loaded over APB as a square wave of 64 taps at "
+               "+32767 and -32768, and streams 0 and 1 carry square waves of 64 bits in two "
+               "alignments, so that every sample lies at phase 3 and both the FIR and the half-band "
+               "clip in both directions. A TRK_IN read is then still waiting when rst_n falls, and "
+               "again when presetn falls twice, held over the release once and dropped by the master "
+               "once, with an APB read in the first pclk cycle after each release.",
+               fs_in, fs_out, sorted(control, key=lambda r: r[0]), stop, sources=tuple(streams),
+               patterns=patterns, extra_words=tuple(extra), clips=tuple(streams),
+               real={s: (0, 8) for s in streams})
+
+
 def long_stall():
     stop = START + 26 * 5000
     fs_in, fs_out = short_groups(stop, (0, 1))
@@ -597,7 +755,7 @@ def long_stall():
 
 
 RUNS = (workload, fill_late, tracker_errors, overload, backpressure, reset_core, reset_apb,
-        coef_access, long_stall, engine_stop, scan_reset)
+        coef_access, long_stall, engine_stop, scan_reset, clip_reset)
 
 
 # files
@@ -661,6 +819,11 @@ def write_readme(rows):
         "the input words, the control records, the expected output words of each stream and the",
         "expected status at the end.",
         "",
+        "``clip_reset`` loads its own set: its control records write the 64 words of stored phase 3",
+        "as a square wave of 64 taps at +32767 and -32768 before the streams start, and its streams",
+        "carry square waves of 64 bits in place of tones. The generator stops unless both the FIR",
+        "clip and the half-band clip act in both directions in its expected words.",
+        "",
         "Every run is simulated with five sets of block latencies, with 8 to 450 cycles from an",
         "``fs_out`` strobe to its jobs and 78 to 200 cycles from a job's last tap group to its",
         "output word, and the generator stops when an expected word, status bit or register read",
@@ -708,6 +871,8 @@ def main():
         rows.append((run, frames, model.end))
         print(f"{run.name}: {frames} frames, {model.end} cycles, "
               f"{sum(len(w) for w in words)} words, {time.time() - begin:.1f} s")
+        if run.clips:
+            print(f"{run.name}: clipped samples {run.clip_counts}")
     write_readme(rows)
     print(f"{sum(row[2] for row in rows)} cycles in all")
     return 0

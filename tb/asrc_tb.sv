@@ -58,6 +58,7 @@ module asrc_tb;
   localparam logic [7:0] OP_READY_RANDOM = 8'h08;
   localparam logic [7:0] OP_READ = 8'h09;
   localparam logic [7:0] OP_POLL = 8'h0A;
+  localparam logic [7:0] OP_DROP = 8'h0B;
   localparam logic [7:0] OP_END = 8'hff;
 
   typedef enum int {
@@ -155,7 +156,11 @@ module asrc_tb;
     m_ready = next_ready;
   end
 
+  // pclk edges since the rst_n release that come before the setup edge of a transfer, -1 if rst_n
+  // is low when its setup phase is driven; psel may stay high between transfers, so the setup
+  // phase, which one falling edge drives for each transfer, marks the transfer
   always @(negedge pclk) begin
+    if (next_psel && !next_penable) setup_core_edges = rst_n ? core_pclk_edges : -1;
     apb_psel = next_psel;
     apb_penable = next_penable;
     apb_pwrite = next_pwrite;
@@ -220,6 +225,9 @@ module asrc_tb;
   int           core_edges = 0;
   int           apb_edges = 0;
   bit           apb_held = 1'b0;
+  int           core_pclk_edges = 0;
+  int           setup_core_edges = -1;
+  bit           core_kept_up = 1'b0;
 
   // register view
   logic [31:0]  shadow [1024];
@@ -333,7 +341,7 @@ module asrc_tb;
     if (!rst_n) return (now - core_fall_time >= MIN_RESET_WIDTH) ? CORE_DOWN : CORE_UNSURE;
     if (now - core_release_time < release_edges * period_ns) return CORE_DOWN;
     if (!presetn) return CORE_UNSURE;
-    if (core_ready_seen) return CORE_UP;
+    if (core_ready_seen || core_kept_up) return CORE_UP;
     if (now - core_release_time >= SETTLE_TIME && now - apb_release_time >= SETTLE_TIME) return CORE_UP;
     return CORE_UNSURE;
   endfunction
@@ -390,10 +398,12 @@ module asrc_tb;
 
   // apb master
   task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
-                              output logic [31:0] rdata, output logic error, output int waits);
+                              input bit drop, output logic [31:0] rdata, output logic error, output int waits,
+                              output bit dropped);
     int stalled;
     stalled = 0;
     waits = 0;
+    dropped = 1'b0;
     next_psel = 1'b1;
     next_penable = 1'b0;
     next_pwrite = write;
@@ -406,6 +416,12 @@ module asrc_tb;
     forever begin
       @(posedge pclk);
       if (apb_pready) break;
+
+      // a master that presetn resets too ends its transfer, and psel falls at the next falling edge
+      if (drop && !presetn) begin
+        dropped = 1'b1;
+        break;
+      end
       waits++;
       if (presetn) stalled++;
       if (stalled > APB_TIMEOUT)
@@ -439,12 +455,13 @@ module asrc_tb;
 
   // checked access
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output logic error);
+                            input bit drop, output logic [31:0] rdata, output logic error, output bit dropped);
     kind_t    kind;
     outcome_t expected;
     real      setup_time;
     bit       waits_allowed;
     bit       apb_reset_during;
+    bit       core_access;
     int       waits;
     int       index;
     int       event_index;
@@ -458,13 +475,30 @@ module asrc_tb;
                  || (kind == KIND_COEF_WRITE && setup_time - commit_time < COMMIT_SETTLE);
     what = {operation(write), " of ", register_name(address)};
 
-    apb_transfer(write, address, wdata, rdata, error, waits);
+    apb_transfer(write, address, wdata, drop, rdata, error, waits, dropped);
+
+    // a transfer that the master dropped at presetn has no outcome
+    if (dropped) begin
+      $display("%s dropped by the master when presetn fell", what);
+      return;
+    end
+
+    // a core access set up in the first pclk cycle after rst_n is released ends with PSLVERR,
+    // because the apb side sees the release only through its two-stage synchronizer
+    core_access = kind == KIND_SNAPSHOT || kind == KIND_COEF_READ || kind == KIND_COMMIT;
+    if (core_access && !scan_setting && setup_core_edges >= 0 && setup_core_edges <= 1 && rst_n
+        && core_fall_time < setup_time)
+      expected = EXPECT_ERROR;
 
     // resets that arrived during the transfer
     apb_reset_during = apb_fall_time > setup_time;
     if (apb_reset_during && kind != KIND_UNLISTED && kind != KIND_READ_ONLY_WRITE) begin
       expected = EXPECT_EITHER;
       waits_allowed = 1'b1;
+
+      // presetn resets the apb side alone: a snapshot read held over its release is decoded again
+      // once the apb tree has released and completes normally while the core stayed up
+      if (kind == KIND_SNAPSHOT && core_kept_up && presetn && core_fall_time < setup_time) expected = EXPECT_OK;
     end
     if (core_fall_time > setup_time && (kind == KIND_SNAPSHOT || kind == KIND_COEF_READ || kind == KIND_COMMIT)) begin
       if ($realtime - core_fall_time >= MIN_RESET_WIDTH) expected = EXPECT_ERROR;
@@ -490,6 +524,11 @@ module asrc_tb;
     event_index = index & 3;
     if (!write && error && kind == KIND_UNLISTED && rdata != 0)
       fail($sformatf("%s gave 0x%08h with PSLVERR, 0 expected", what, rdata));
+
+    // while the core sees presetn its trackers are held at their initial state, and after the
+    // release ENGINE_EN reads 0, so a tracker snapshot taken for a read held over the release is 0
+    if (!write && !error && apb_reset_during && presetn && map_class[index] == CLASS_TRACKER && rdata != 0)
+      fail($sformatf("%s held over the presetn release gave 0x%08h, 0 expected", what, rdata));
     if (!write && !error && !apb_reset_during) begin
       if (map_class[index] == CLASS_ID && rdata != ID_VALUE) fail($sformatf("ID reads 0x%08h", rdata));
       if (map_mask[index] != 0 && known[index] && rdata != shadow[index])
@@ -535,19 +574,22 @@ module asrc_tb;
   logic [31:0] request_data = '0;
   logic [31:0] reply_data = '0;
   logic        reply_error = 1'b0;
+  bit          request_drop = 1'b0;
+  bit          reply_dropped = 1'b0;
   bit          request_valid = 1'b0;
 
   always begin
     wait (request_valid);
-    apb_access(request_write, request_address, request_data, reply_data, reply_error);
+    apb_access(request_write, request_address, request_data, request_drop, reply_data, reply_error, reply_dropped);
     request_valid = 1'b0;
   end
 
   task automatic apb_call(input logic write, input logic [11:0] address, input logic [31:0] wdata,
-                          output logic [31:0] rdata, output logic error);
+                          output logic [31:0] rdata, output logic error, input bit drop = 1'b0);
     request_write = write;
     request_address = address;
     request_data = wdata;
+    request_drop = drop;
     request_valid = 1'b1;
     wait (!request_valid);
     rdata = reply_data;
@@ -606,6 +648,7 @@ module asrc_tb;
 
   always @(negedge rst_n) begin
     core_fall_time = $realtime;
+    core_kept_up = 1'b0;
     core_armed = 1'b1;
     core_fell = 1'b1;
     core_ready_seen = 1'b0;
@@ -615,9 +658,15 @@ module asrc_tb;
     if (!rst_n && m_valid) fail("m_valid not low right after rst_n fell");
   end
 
-  always @(posedge rst_n) core_release_time = $realtime;
+  always @(posedge rst_n) begin
+    core_release_time = $realtime;
+    core_pclk_edges = 0;
+  end
 
+  // a core that is up when presetn falls stays up, since presetn resets the apb side alone
   always @(negedge presetn) begin
+    core_kept_up = rst_n && (core_kept_up || core_ready_seen
+                             || ($realtime - core_release_time >= SETTLE_TIME && $realtime - apb_release_time >= SETTLE_TIME));
     apb_fall_time = $realtime;
     apb_armed = 1'b1;
     reset_shadows();
@@ -648,6 +697,7 @@ module asrc_tb;
     // an access held over the release is decoded at the first edge after it
     if (apb_armed && presetn && apb_edges == release_edges + 1 && apb_held && !apb_pready)
       fail($sformatf("apb_pready still low %0d edges after presetn release", release_edges + 2));
+    if (rst_n && core_pclk_edges < 1000) core_pclk_edges++;
     apb_held = apb_psel && apb_edges == release_edges
             && access_kind(apb_pwrite, apb_paddr) inside {KIND_PLAIN, KIND_UNLISTED, KIND_READ_ONLY_WRITE};
     if (!presetn) apb_edges = 0;
@@ -724,7 +774,7 @@ module asrc_tb;
         control_count = i;
         break;
       end
-      if (control_lines[i][55:48] == 8'h00 || control_lines[i][55:48] > OP_POLL)
+      if (control_lines[i][55:48] == 8'h00 || control_lines[i][55:48] > OP_DROP)
         fail($sformatf("%scontrol.hex: record %0d has unknown op %02h", folder, i, control_lines[i][55:48]));
       if (control_lines[i][47:44] != 0) fail($sformatf("%scontrol.hex: record %0d address beyond 12 bits", folder, i));
       if (i > 0 && control_lines[i][87:56] < control_lines[i - 1][87:56])
@@ -837,7 +887,7 @@ module asrc_tb;
     logic [7:0] op;
     while (clk_record < control_count) begin
       op = control_lines[clk_record][55:48];
-      if (!(op inside {OP_WRITE, OP_READ, OP_POLL})) begin
+      if (!(op inside {OP_WRITE, OP_READ, OP_POLL, OP_DROP})) begin
         if (longint'(control_lines[clk_record][87:56]) > cycle) break;
         case (op)
           OP_CORE_RESET:   drive_core_reset(1'b0);
@@ -923,7 +973,7 @@ module asrc_tb;
     if (op == OP_WRITE) begin
       apb_call(1'b1, address, data, value, error);
     end else begin
-      apb_call(1'b0, address, 32'h0, value, error);
+      apb_call(1'b0, address, 32'h0, value, error, op == OP_DROP);
       if (op == OP_READ && !error && value != data)
         fail($sformatf("control record %0d at cycle %0d: %s reads 0x%08h, model 0x%08h", index,
                        control_lines[index][87:56], register_name(address), value, data));
@@ -934,7 +984,7 @@ module asrc_tb;
     int index;
     index = 0;
     forever begin
-      while (index < control_count && !(control_lines[index][55:48] inside {OP_WRITE, OP_READ, OP_POLL}))
+      while (index < control_count && !(control_lines[index][55:48] inside {OP_WRITE, OP_READ, OP_POLL, OP_DROP}))
         index++;
       if (index < control_count && cycle >= longint'(control_lines[index][87:56])) begin
         apb_record(index);

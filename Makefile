@@ -17,7 +17,7 @@ export SDC
 
 .PHONY: all synth tech floorplan pdn scan place cts route eco final views signoff checks check-clock check-clock-final \
   check-floorplan-final check-slvt check-scan check-reset check-reset-final check-rc check-margins \
-  rc-fit margins image ci ci-flow check-floorplan clean-flow FORCE
+  rc-fit rc-analysis margins image ci ci-flow check-floorplan clean-flow FORCE
 all: place
 
 # each stage depends on a stamp that holds the hashes of its inputs, rewritten only when a hash
@@ -118,10 +118,14 @@ views: $(BUILD)/8_final.odb
 	cp $(BUILD)/8_final.gds $(HANDOFF)/asrc.gds
 	cp $(BUILD)/8_final.lef $(HANDOFF)/asrc.lef
 	cp $(BUILD)/8_final.v $(HANDOFF)/asrc.v
-	cp $(BUILD)/8_final.sdc $(HANDOFF)/asrc.sdc
 	for corner in slow fast; do \
 	  cp $(BUILD)/8_final_$$corner.lib $(HANDOFF)/asrc_$$corner.lib; \
 	  cp $(BUILD)/8_final_$$corner.spef $(HANDOFF)/asrc_$$corner.spef; \
+	  for mode in func shift; do \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) -log $(BUILD)/logs/8_view_$${mode}_$$corner.log \
+	      flow/view_sdc.tcl || exit 1; \
+	    cp $(BUILD)/8_view_$${mode}_$$corner.sdc $(HANDOFF)/asrc_$${mode}_$$corner.sdc; \
+	  done; \
 	done
 	ls -l $(HANDOFF)
 
@@ -147,6 +151,10 @@ check-rc: $(BUILD)/8_final.odb
 	  flow/scripts/rc_correlation.tcl
 check-margins: $(BUILD)/8_final.odb
 	CHECK_MARGINS=1 $(OPENROAD) -log $(BUILD)/logs/check_margins.log flow/scripts/stage_margins.tcl
+
+# the capacitance error of check-rc split into global route length and extracted capacitance per um
+rc-analysis: $(BUILD)/8_final.odb
+	$(OPENROAD) -log $(BUILD)/logs/rc_analysis.log flow/scripts/rc_analysis.tcl
 
 # scan shift through every chain of the final database, and four-state runs after reset on the
 # synthesized and the final netlists, all in icarus

@@ -70,7 +70,7 @@ $(BUILD)/5_place.odb: $(STAMPS)/place.hash
 place: $(BUILD)/5_place.odb
 
 # clock tree, routing and final
-$(STAMPS)/cts.hash: FORCE flow/cts.tcl flow/stage_margins.tcl $(BUILD)/5_place.odb $(SDC) $(TECH_FILES)
+$(STAMPS)/cts.hash: FORCE flow/cts.tcl flow/scripts/clock_branches.tcl flow/stage_margins.tcl $(BUILD)/5_place.odb $(SDC) $(TECH_FILES)
 	$(stamp)
 $(BUILD)/6_cts.odb: $(STAMPS)/cts.hash
 	$(OPENROAD) -log $(BUILD)/logs/6_cts.log flow/cts.tcl
@@ -84,7 +84,7 @@ route: $(BUILD)/7_route.odb
 
 # eco on the routed database, with the routed parasitics extracted in a session of their own
 # then threshold swaps on the new route's extraction, which keep every pin and wire in place
-$(STAMPS)/eco.hash: FORCE flow/eco.tcl flow/eco_gates.tcl flow/eco_vt.tcl flow/scripts/clock_branches.tcl \
+$(STAMPS)/eco.hash: FORCE flow/eco.tcl flow/eco_vt.tcl \
   flow/stage_margins.tcl flow/extract.tcl $(BUILD)/7_route.odb \
   $(SDC) $(TECH_FILES)
 	$(stamp)

@@ -15,13 +15,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {double($value) / $::dbu}] }
 
-proc driven_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-}
+source flow/scripts/clock_branches.tcl
 
 proc add_buffer {name master x y input} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
@@ -37,12 +31,74 @@ proc add_buffer {name master x y input} {
   return $output
 }
 
-# lvt clock gates
+# clock gates in the flavour of the clock-tree list
+regexp {_ASAP7_75t_(\w+)$} [lindex $clock_gates 0] -> tree_flavour
 foreach inst [$block getInsts] {
-  if {[regexp {^ICG(x\d+\w*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> size]} {
-    $inst swapMaster [$db findMaster ICG${size}_ASAP7_75t_L]
+  if {[regexp {^ICG(x\d+\w*)_ASAP7_75t_\w+$} [[$inst getMaster] getName] -> size]} {
+    $inst swapMaster [$db findMaster ICG${size}_ASAP7_75t_$tree_flavour]
   }
 }
+
+# a gate over 1,000 registers is cloned, one copy for each group of at most 600 registers, each
+# placed at its group's centre, because one gate's tree over the whole fir set the insertion on
+# route-6 (2,450 registers, 455 ps mean on the tree stage's estimate)
+proc split_sinks {sinks count} {
+  if {$count == 1} {
+    return [list $sinks]
+  }
+  set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+  }} $axis] $sinks]
+  set half [expr {$count / 2}]
+  set cut [expr {[llength $sorted] * $half / $count}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $half] \
+    [split_sinks [lrange $sorted $cut end] [expr {$count - $half}]]]
+}
+
+proc centre_of {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
+}
+
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [gate_output_net $inst]
+  set sinks [lsearch -all -inline -not -exact [$gated getITerms] [$inst findITerm GCLK]]
+  if {[llength $sinks] <= 1000} {
+    continue
+  }
+  set groups [split_sinks $sinks [expr {int(ceil([llength $sinks] / 600.0))}]]
+  for {set index 1} {$index < [llength $groups]} {incr index} {
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$index"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$inst getName]_${index}_gclk"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach iterm [lindex $groups $index] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation {*}[centre_of [lindex $groups $index]]
+    $clone setPlacementStatus PLACED
+  }
+  $inst setLocation {*}[centre_of [lindex $groups 0]]
+  puts "[$inst getName]: [llength $sinks] registers, [llength $groups] gates of [lmap group $groups {llength $group}]"
+}
+detailed_placement
 
 # sram clock pins off the tree
 set macro_clock_pins {}
@@ -61,7 +117,7 @@ set sum_y 0.0
 set count 0
 foreach iterm [$clk_net getITerms] {
   set inst [$iterm getInst]
-  set gated [expr {[string match ICG* [[$inst getMaster] getName]] ? [driven_net $inst] : ""}]
+  set gated [expr {[string match ICG* [[$inst getMaster] getName]] ? [gate_output_net $inst] : ""}]
   foreach sink [expr {$gated eq "" ? [list $iterm] : [$gated getITerms]}] {
     if {[$sink isInputSignal]} {
       lassign [[$sink getInst] getLocation] x y
@@ -92,6 +148,22 @@ foreach iterm $registers {
   $iterm connect $core
 }
 
+# four taps on the trunk end, one at the centre of each quarter of the free registers, each the root
+# of its quarter's tree; one tree from the trunk end put the free registers at 305 to 361 ps on
+# the tree stage's estimate, the four at 269 to 304 ps
+set tap_nets {}
+set index 0
+foreach group [split_sinks $registers 4] {
+  lassign [centre_of $group] x y
+  set net [add_buffer clk_core_tap_$index $clock_root_buffer [um $x] [um $y] $core]
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend tap_nets [$net getName]
+  incr index
+}
+
 # the gates wait on a buffer of their own beside the pin until the trees are built and timed, so
 # that neither the trunk nor the register tree carries them then
 set park [add_buffer clk_park $clock_root_buffer 6.0 6.0 $clk_net]
@@ -109,23 +181,26 @@ detailed_placement
 # balanced trees below the trunk and on pclk
 # leaf clusters of 40 sinks across 60 um gave 79.5 ps of clock slew at TT on route-2 below the FIR
 # slices, against 60 ps, so clusters are held to 30 sinks across 45 um
-set tree_nets [list [$core getName] pclk]
+set tree_nets [concat $tap_nets pclk]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[driven_net $inst] getName]
+    lappend tree_nets [[gate_output_net $inst] getName]
   }
 }
-clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
+clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_$tree_flavour \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 45 -apply_ndr none
 
-# the tree builder puts a root buffer between the trunk end and the register tree, and one between
-# the fir gate and its tree; both only add a stage, so they are removed
-set roots [get_cells -of_objects [get_pins -of_objects [get_nets clk_core_net] -filter "direction == input"]]
-set fir_net [get_nets -of_objects [get_pins u_fir.u_gate.u_icg/GCLK]]
-lappend roots {*}[get_cells -of_objects [get_pins -of_objects $fir_net -filter "direction == input"]]
-if {[llength $roots] != 2} {
-  error "expected two root buffers, found [llength $roots]"
+# the tree builder puts a root buffer between the trunk end or a gate and its tree, which only
+# adds a stage, so each is removed
+set roots {}
+foreach name $tree_nets {
+  if {$name eq "pclk"} continue
+  set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+  if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} {
+    lappend roots [get_cells -of_objects $loads]
+  }
 }
+puts "root buffers removed: [llength $roots]"
 
 # remove_buffers strips every buffer when its argument matches nothing, so it is given one
 # instance at a time
@@ -137,45 +212,24 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
 
-proc late_arrival {iterm} {
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  return [expr {$path eq "NULL" ? "" : [sta::time_sta_ui [$path arrival]]}]
-}
+# the gates and macro taps hang on a feeder beside the trunk end, so that their long wires do not
+# load the register tree's root
+lassign [[$block findInst clk_core] getLocation] core_x core_y
+add_buffer clk_feeder $clock_root_buffer [um $core_x] [um $core_y] $core
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
 
-proc sinks_of {net} {
+# tree nets below the feeder and the trunk end, with the time the clock leaves their buffer
+proc tree_taps {} {
   set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      lappend found $iterm
-    } elseif {[driven_net $inst] ne "NULL"} {
-      lappend found {*}[sinks_of [driven_net $inst]]
+  foreach inst [$::block getInsts] {
+    if {[regexp {^(clkbuf_.*clk_core|clk_core_tap_|clk_feeder$)} [$inst getName]]} {
+      lappend found [list [gate_output_net $inst] [gate_arrival [$inst findITerm Y]] [$inst getLocation]]
     }
   }
   return $found
 }
-
-proc mean_arrival {iterms} {
-  set sum 0.0
-  foreach iterm $iterms {
-    set sum [expr {$sum + [late_arrival $iterm]}]
-  }
-  return [expr {$sum / [llength $iterms]}]
-}
-
-# register tree nets, from the trunk end down, with the time the clock leaves their buffer
-set tree {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_*clk_core* [$inst getName]] || [$inst getName] eq "clk_core"} {
-    lappend tree [list [driven_net $inst] [late_arrival [$inst findITerm Y]] [$inst getLocation]]
-  }
-}
-set register_mean [mean_arrival [sinks_of $core]]
-puts [format "register tree: %d buffers, mean arrival %.1f ps" [llength $tree] $register_mean]
 
 # moves a clock pin to the tree net whose buffer is nearest in time to the target, with an
 # elmore estimate of the wire between them
@@ -183,32 +237,38 @@ proc hang_on_tree {iterm target} {
   set box [$iterm getBBox]
   set best ""
   set best_cost Inf
-  foreach entry $::tree {
+  foreach entry $::taps {
     lassign $entry net time location
     set distance [expr {(abs([lindex $location 0] - [$box xMin]) + abs([lindex $location 1] - [$box yMin])) / double($::dbu)}]
-    set cost [expr {abs($time + 0.2 * $distance + 0.0016 * $distance * $distance - $target)}]
+    set cost [expr {abs($time + 0.15 * $distance + 0.0012 * $distance * $distance - $target)}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
     }
   }
-  $iterm disconnect
-  $iterm connect $best
+  if {[$iterm getNet] ne $best} {
+    $iterm disconnect
+    $iterm connect $best
+  }
   puts [format "%s/%s on %s, %.1f ps off" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_cost]
 }
 
 # each gate leaves by the depth of its own tree ahead of the registers
+set taps [tree_taps]
+set register_mean [gate_mean [gate_registers $core]]
+puts [format "register tree: %d buffers, mean arrival %.1f ps" [llength $taps] $register_mean]
 foreach iterm $gates {
-  set depth [expr {[mean_arrival [sinks_of [driven_net [$iterm getInst]]]] - [late_arrival $iterm]}]
+  set depth [expr {[gate_mean [gate_registers [gate_output_net [$iterm getInst]]]] - [gate_arrival $iterm]}]
   hang_on_tree $iterm [expr {$register_mean - $depth}]
 }
-
 odb::dbInst_destroy [$block findInst clk_park]
 odb::dbNet_destroy $park
 
-# srams lead the registers by 35 ps at the slow corner, so the macros' input hold needs few buffers
+# srams lead the registers by 30 ps on this estimate, so the macros' input hold needs few buffers;
+# route-5 put them 10 ps further ahead after routing, inside the plan's 35 ps at the slow corner
 # facing macros have their clock pins side by side at the end of their channel, where no register
 # buffer stands, so each pair gets a buffer beside its pins and that buffer is hung on the tree
+set macro_lead 30.0
 set pairs {}
 foreach iterm $macro_clock_pins {
   set box [$iterm getBBox]
@@ -225,6 +285,7 @@ foreach iterm $macro_clock_pins {
     lappend pairs [list $iterm]
   }
 }
+set macro_taps {}
 set index 0
 foreach pair $pairs {
   set sum_x 0.0
@@ -233,16 +294,94 @@ foreach pair $pairs {
     set sum_x [expr {$sum_x + [[$iterm getBBox] xMin]}]
     set sum_y [expr {$sum_y + [[$iterm getBBox] yMin]}]
   }
-  set net [add_buffer clk_macro_$index BUFx12f_ASAP7_75t_L [expr {$sum_x / [llength $pair] / $dbu}] \
+  set net [add_buffer clk_macro_$index BUFx12f_ASAP7_75t_$tree_flavour [expr {$sum_x / [llength $pair] / $dbu}] \
     [expr {min($sum_y / [llength $pair] / $dbu, [um [[$block getCoreArea] yMax]] - 1.08)}] ""]
   foreach iterm $pair {
     $iterm connect $net
   }
-  hang_on_tree [[$block findInst clk_macro_$index] findITerm A] [expr {$register_mean - 55.0}]
+  lappend macro_taps [[$block findInst clk_macro_$index] findITerm A]
+  hang_on_tree [lindex $macro_taps end] [expr {$register_mean - $macro_lead}]
   incr index
 }
-
 detailed_placement
+
+# offset of a branch from its aim on the timed tree: a gate's registers at the free registers' mean,
+# a macro tap's macros its lead ahead of it
+proc branch_offset {iterm free_mean} {
+  set inst [$iterm getInst]
+  set below [gate_output_net $inst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [expr {[gate_mean [gate_registers $below]] - $free_mean}]
+  }
+  set pins [lsearch -all -inline -not -exact [$below getITerms] [$inst findITerm Y]]
+  return [expr {[gate_mean $pins] - ($free_mean - $::macro_lead)}]
+}
+
+# two passes hang each branch again on the timed tree, since its own load moves the net it joined
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -placement
+  report_worst_slack -max
+  set taps [tree_taps]
+  set free_mean [gate_mean [gate_registers $core]]
+  puts [format "pass %d: free registers' mean %.1f ps" $pass $free_mean]
+  foreach iterm [concat $gates $macro_taps] {
+    set offset [branch_offset $iterm $free_mean]
+    puts [format "  %s %+.1f ps" [[$iterm getInst] getName] $offset]
+    if {abs($offset) > 8.0} {
+      hang_on_tree $iterm [expr {[gate_arrival $iterm] - $offset}]
+    }
+  }
+  detailed_placement
+}
+
+# a branch still over 8 ps late gets a feeder of its own beside the trunk end, so that a full-size
+# buffer drives its long wire alone
+estimate_parasitics -placement
+report_worst_slack -max
+set free_mean [gate_mean [gate_registers $core]]
+set feeders 0
+foreach iterm [concat $gates $macro_taps] {
+  set offset [branch_offset $iterm $free_mean]
+  if {$offset <= 8.0} {
+    continue
+  }
+  set net [add_buffer clk_feeder_$feeders $clock_root_buffer [um $core_x] [um $core_y] $core]
+  $iterm disconnect
+  $iterm connect $net
+  incr feeders
+  puts [format "  %s %+.1f ps, own feeder" [[$iterm getInst] getName] $offset]
+}
+detailed_placement
+
+# a branch still over 8 ps early gets delay buffers of the tree list ahead of its pin, one for
+# every 12 ps, because the nets it can hang on are too far apart in time
+set delay_buffer [lindex $clock_buffers 0]
+set delays 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  report_worst_slack -max
+  set free_mean [gate_mean [gate_registers $core]]
+  set added 0
+  foreach iterm [concat $gates $macro_taps] {
+    set offset [branch_offset $iterm $free_mean]
+    if {$offset >= -8.0} {
+      continue
+    }
+    set box [$iterm getBBox]
+    for {set count 0} {$count < max(1, round(-$offset / 12.0))} {incr count} {
+      set net [add_buffer clk_delay_$delays $delay_buffer [um [$box xMin]] [um [$box yMin]] [$iterm getNet]]
+      $iterm disconnect
+      $iterm connect $net
+      incr delays
+      incr added
+    }
+    puts [format "  %s %+.1f ps, %d delay buffers" [[$iterm getInst] getName] $offset $count]
+  }
+  detailed_placement
+  if {!$added} {
+    break
+  }
+}
 estimate_parasitics -placement
 
 # port budgets follow the tree

@@ -53,21 +53,12 @@ close $file
 set marker_nets [lsort -unique $marker_nets]
 puts "nets with router markers: [llength $marker_nets] $marker_nets"
 
-# clock gates whose registers lead the free registers are hung later on the register tree
-source flow/eco_gates.tcl
-
 # one repair round on the routed wires, only where something fails or hold is within its margin
 # sign-off read port hold paths up to 10 ps worse than this view on route-1, so hold keeps 15 ps here
 set hold_margin 15
-if {$setup < 0 || $hold < $hold_margin * 1e-12 || $electrical > 0 || [llength $marker_nets] || \
-  [llength $gate_moves]} {
+# no clock pin moves here, because the hold repair below reads a moved pin without its new wire
+if {$setup < 0 || $hold < $hold_margin * 1e-12 || $electrical > 0 || [llength $marker_nets]} {
   global_route -start_incremental
-  foreach move $gate_moves {
-    lassign $move clock_pin net
-    $clock_pin disconnect
-    $clock_pin connect $net
-    puts "[[$clock_pin getInst] getName]/CLK moved to [$net getName]"
-  }
   repair_design -slew_margin 10 -cap_margin 10
 
   # repair_design sizes on wire-load estimates here (EST-0027), and on route-2 it left 9 drivers whose

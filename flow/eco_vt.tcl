@@ -50,67 +50,26 @@ proc report_state {label} {
 }
 report_state "routed eco"
 
-# clock branches balanced by threshold flavour, which moves no pin or wire
-# on route-5 the fir gate's registers came 24 ps after the free registers' mean and set the
-# insertion (366.4 ps against 350 ps), and the two macro buffers hung on the trunk's end led the
-# free registers by 60 to 69 ps against the plan's 35 ps, which set the skew (105.1 ps against
-# 80 ps). A gate whose registers lag the free registers' mean by more than 15 ps gets slvt buffers
-# in its tree, and a macro clock buffer whose macros lead it by more than 50 ps takes rvt.
-source flow/scripts/clock_branches.tcl
-
-proc tree_cells {net} {
-  set found {}
+# clock cells keep the clock-tree list's flavour, so no swap below touches the tree
+set clock_cells [dict create]
+proc mark_tree {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      lappend found $inst
-      set below [gate_output_net $inst]
-      if {$below ne "NULL"} {
-        lappend found {*}[tree_cells $below]
+    if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]] && ![dict exists $::clock_cells [$inst getName]]} {
+      dict set ::clock_cells [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          mark_tree [$output getNet]
+        }
       }
     }
   }
-  return $found
 }
-
-set free_mean [gate_mean [gate_registers [$block findNet clk_core_net]]]
-puts [format "free registers' mean arrival: %.1f ps" $free_mean]
-set balance_swaps {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
-    set registers [gate_registers [gate_output_net $inst]]
-    if {![llength $registers]} continue
-    set lag [expr {[gate_mean $registers] - $free_mean}]
-    puts [format "gate %s: registers %.1f ps after the free registers" [$inst getName] $lag]
-    if {$lag > 15.0} {
-      set cells [tree_cells [gate_output_net $inst]]
-      set changed 0
-      foreach cell $cells {
-        incr changed [swap_vt $cell SL]
-      }
-      puts "  $changed of [llength $cells] tree cells to slvt"
-      lappend balance_swaps $changed
-    }
-  } elseif {[string match clk_macro_* [$inst getName]]} {
-    set pins {}
-    foreach iterm [[gate_output_net $inst] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend pins $iterm
-      }
-    }
-    set lead [expr {$free_mean - [gate_mean $pins]}]
-    puts [format "macro buffer %s: macros %.1f ps ahead of the free registers" [$inst getName] $lead]
-    if {$lead > 50.0 && [swap_vt $inst R]} {
-      puts "  to rvt"
-      lappend balance_swaps 1
-    }
-  }
+foreach clock {clk pclk} {
+  mark_tree [[$block findBTerm $clock] getNet]
 }
-if {[llength $balance_swaps]} {
-  report_state "after clock balance"
-}
+puts "clock cells left alone: [dict size $clock_cells]"
 
 # drivers over 95% of the slew limit take the slvt flavour
 set_max_transition [expr {0.95 * 320}] [current_design]
@@ -128,7 +87,7 @@ for {set round 0} {$round < 3 && [sta::max_slew_violation_count] > 0} {incr roun
   set changed 0
   foreach name [dict keys $drivers] {
     set inst [$block findInst $name]
-    if {$inst ne "NULL" && ![is_register $inst] && [swap_vt $inst SL]} {
+    if {$inst ne "NULL" && ![is_register $inst] && ![dict exists $clock_cells $name] && [swap_vt $inst SL]} {
       puts "slew driver $name to slvt"
       incr changed
     }
@@ -147,7 +106,7 @@ for {set round 0} {$round < 20} {incr round} {
     foreach pin [[$end path] pins] {
       if {[get_property $pin direction] ne "output"} continue
       set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL" || [is_register $inst]} continue
+      if {$inst eq "NULL" || [is_register $inst] || [dict exists $clock_cells [$inst getName]]} continue
       set vt [flavour [[$inst getMaster] getName]]
       if {[dict exists $faster $vt] && [swap_vt $inst [dict get $faster $vt]]} {
         incr changed

@@ -78,8 +78,11 @@ set dont_use [concat \
 write_lines dont_use.tcl [list "set_dont_use {[lsort -unique $dont_use]}"]
 
 # clock tree, hold fixing
-set clock_buffers [matching BUFx*_ASAP7_75t_L 4]
-set clock_gates [matching ICGx*_ASAP7_75t_L 4]
+# the clock tree is slvt throughout: an lvt tree from the southwest pin put the free registers at
+# 440 ps on the tree stage's estimate at SS (route-6), over the 350 ps insertion limit, and one
+# flavour keeps every branch tracking alike from SS to FF
+set clock_buffers [matching BUFx*_ASAP7_75t_SL 4]
+set clock_gates [matching ICGx*_ASAP7_75t_SL 4]
 # the HB delay cells are on the don't-use list, so the hold step must free them first
 set hold_buffers [concat [matching HB*xp67_ASAP7_75t_R] [matching BUFx2_ASAP7_75t_R]]
 write_lines cells.tcl [list \

@@ -1,5 +1,5 @@
-# clock branch procedures for the eco stages: a cell's driven net, the clock arrival at a pin,
-# the registers below a tree net and their mean arrival, read from the loaded extraction at the
+# clock branch procedures for the tree stage: a cell's driven net, the clock arrival at a pin,
+# the registers below a tree net and their mean arrival, read from the loaded parasitics at the
 # slow corner
 
 proc gate_output_net {inst} {

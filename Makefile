@@ -191,9 +191,10 @@ ci-flow: $(BUILD)/4_scan.odb $(TECH)/corners.tcl
 	ODB=$(BUILD)/4_scan.odb SDC=$(SHIFT_SDC) NAMES_ONLY=1 \
 	  $(OPENROAD) -log $(BUILD)/logs/check_shift.log flow/scripts/check_constraints.tcl
 
+# the goals wait for the whole run, because the outline goal is measured on the layout
 ci:
 	python3 model/check_model.py
-	signoff run signoff/asrc.toml --only lock,design,bench,mutants,goals,coverage -j 8 --out build/signoff/ci-function
+	signoff run signoff/asrc.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function
 	$(MAKE) ci-flow
 	signoff run signoff/asrc.toml --early $(BUILD)/4_scan.odb -j 8 --out build/signoff/ci-early
 

@@ -209,7 +209,8 @@ $(BUILD)/5_place.def: $(BUILD)/5_place.odb
 	echo "read_db $<; write_def $@" | openroad -no_init -no_splash -exit
 runs/asrc_place.png: $(BUILD)/5_place.def flow/scripts/layout_png.py
 	klayout -zz -rd def_file=$< -rd png_file=$@ -r flow/scripts/layout_png.py
-runs/asrc_route.png: $(BUILD)/8_final.odb flow/scripts/layout_png.py
-	klayout -zz -rd def_file=$(BUILD)/8_final.def -rd png_file=$@ -rd layers="M4.OBS M5 M6 M7" \
-	  -r flow/scripts/layout_png.py
+# the routed picture draws macros, cells, the clock tree and the trunk from the final database
+runs/asrc_route.png: $(BUILD)/8_final.odb flow/scripts/floorplan_shapes.py flow/scripts/floorplan_png.py
+	ODB=$< OUT=$(BUILD)/floorplan_shapes.json openroad -no_init -no_splash -python -exit flow/scripts/floorplan_shapes.py
+	klayout -zz -rd shapes_file=$(BUILD)/floorplan_shapes.json -rd png_file=$@ -r flow/scripts/floorplan_png.py
 image: runs/asrc_place.png runs/asrc_route.png

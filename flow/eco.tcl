@@ -53,12 +53,62 @@ close $file
 set marker_nets [lsort -unique $marker_nets]
 puts "nets with router markers: [llength $marker_nets] $marker_nets"
 
+# registers far from their leaf buffer
+# on route-7 the pclk reset synchronizers at the south edge hung 73 to 77 um from their leaf buffer,
+# and their clock slew read 74.1 ps at TT against 60 ps, while registers up to 57 um away passed, so
+# a register over 65 um away gets a buffer of the tree list beside it
+set far_sinks [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [$inst findITerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 65 * [$block getDbUnitsPerMicron]} {
+      dict lappend far_sinks [$net getName] $iterm
+    }
+  }
+}
+puts "nets with registers over 65 um from their clock driver: [dict size $far_sinks]"
+
 # one repair round on the routed wires, only where something fails or hold is within its margin
 # sign-off read port hold paths up to 10 ps worse than this view on route-1, so hold keeps 15 ps here
 set hold_margin 15
 # no clock pin moves here, because the hold repair below reads a moved pin without its new wire
-if {$setup < 0 || $hold < $hold_margin * 1e-12 || $electrical > 0 || [llength $marker_nets]} {
+if {$setup < 0 || $hold < $hold_margin * 1e-12 || $electrical > 0 || [llength $marker_nets] || \
+  [dict size $far_sinks]} {
   global_route -start_incremental
+  set index 0
+  dict for {net_name iterms} $far_sinks {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] clk_far_$index]
+    $buffer setLocation [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$block findNet $net_name]
+    set output [odb::dbNet_create $block clk_far_${index}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    puts "clk_far_$index on $net_name drives [llength $iterms] registers"
+    incr index
+  }
   repair_design -slew_margin 10 -cap_margin 10
 
   # repair_design sizes on wire-load estimates here (EST-0027), and on route-2 it left 9 drivers whose

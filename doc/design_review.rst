@@ -4,6 +4,7 @@ Design review
 The plan was reviewed against the requirements and the locked limits before any
 design work, by reviewers who had no part in it. A second reading of the plan
 added the cases C1 to C6, and the first gate-level runs of sign-off added C7.
+The cases D1 to D6 were found by reading the records of route-6.
 Each finding below was worked through the plan and
 the kit's views, and the specification carries its fix. The test or run named
 in the last column is the one that shows the fault would be caught.
@@ -87,8 +88,10 @@ in the last column is the one that shows the fault would be caught.
      - An RVT tree with ICGx1 gates from the corner pin gave about 410 ps of
        insertion, and the SRAM clock lead was not in the skew budget.
      - serious
-     - LVT clock buffers, ICGx4 or stronger, the SRAM lead inside the 80 ps.
-     - clock tree report at the slow corner (not built yet)
+     - Clock buffers and gates of one fast flavour, ICGx4 or stronger, the
+       SRAM lead inside the 80 ps. The flavour became SLVT after D1.
+     - own clock report at the slow corner, on the tree stage's estimate
+       (``make check-clock``) and on the final extraction (route-8)
    * - R11
      - Via stacks only where straps cross reached few rails, and rails in
        macro channels were fed by nothing.
@@ -158,3 +161,53 @@ in the last column is the one that shows the fault would be caught.
      - The input unit writes zeros through all 256 addresses of the four ring
        macros after every ``rst_n``, in idle ring cycles.
      - ring fill in every run's preamble; gate-level runs of sign-off
+   * - D1
+     - The tree stage alone missed insertion and skew (480.6 and 146.5 ps on
+       route-6's estimate at SS). One FIR gate drove 2,450 registers, the
+       trunk end drove every gate and macro tap over long wires, and the
+       limits were met only after the ECO moved gates and swapped clock cells
+       to SLVT and RVT, which left three flavours in the tree.
+     - serious
+     - SLVT clock-tree list; gates over 1,000 registers cloned per group of
+       600; four taps for the free registers; a feeder, own feeders and delay
+       buffers place each gate and macro tap on the tree stage's estimate.
+       The ECO's threshold swaps leave clock cells alone.
+     - own clock report: 328.7 ps and 69.5 ps at the tree stage (route-7),
+       306.6 ps and 85.8 ps on the final extraction (route-8), where the skew
+       stays open
+   * - D2
+     - The ECO moved clock gates after routing, and its hold repair timed the
+       moved pins without their new wire, so the worst hold path came out at
+       +1.6 ps (route-6).
+     - serious
+     - No clock pin moves after routing.
+     - sign-off hold at FF (route-8: +11.5 ps)
+   * - D3
+     - The one ``pclk`` chain held 909 flops against about 597 on each
+       ``clk`` chain, so it set the shift time.
+     - minor
+     - Fourteen ``clk`` chains and two ``pclk`` chains; the scan ports of
+       chain 14 take ``pclk`` budgets.
+     - floorplan and scan check (longest chain within 10% of the mean);
+       scan shift simulation
+   * - D4
+     - No run had a snapshot read pending at either reset with an access in
+       the first cycle after it, and no run reached the FIR and half-band
+       clips.
+     - serious
+     - Run ``clip_reset``.
+     - ``clip_reset`` (coverage 100% of lines and branches)
+   * - D5
+     - The RC correlation missed 90% (47.7% on route-6) without a record of
+       where the error lies.
+     - serious
+     - ``runs/rc_correlation.rst`` splits the error; the RC was refitted on
+       route-6. The target stays open, because extracted capacitance per um
+       spreads with coupling that no per-layer value carries.
+     - ``make check-rc`` (route-8: 46.7%) and ``make rc-analysis`` (route-6)
+   * - D6
+     - route-5 and route-6 first failed sign-off on pending rows that had no
+       failing check left under them.
+     - minor
+     - Pending rows are reviewed before a whole run.
+     - route-7 and route-8 sign-off

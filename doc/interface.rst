@@ -114,7 +114,7 @@ Ports
    * - ``scan_in[15:0]``
      - in
      -
-     - scan chain inputs (chains 0 to 14 on ``clk``, chain 15 on ``pclk``)
+     - scan chain inputs (chains 0 to 13 on ``clk``, chains 14 and 15 on ``pclk``)
    * - ``scan_out[15:0]``
      - out
      -

@@ -267,8 +267,10 @@ halves.
 
 The window of cycle ``c`` is the 33 bits ``x[n + 1 − 32c]`` down to
 ``x[n − 31 − 32c]``. Each term is the coefficient or its negation, formed by
-inverting it and adding one as a carry. The accumulators are 28 bits wide, so no
-sum of 2,048 terms of 16 bits can overflow them.
+inverting it and adding one as a carry. The accumulators are 28 bits wide. A
+sum of 2,048 terms overflows them only when every term is +32,768, the negation
+of −32,768, which needs every tap of both phases summed at −32,768. No such
+coefficient set is tested.
 
 .. list-table::
    :header-rows: 1
@@ -482,8 +484,8 @@ Modes and test
 
 Scan is full. Every flop except the reset synchronizers is a scan flop with
 synchronous reset, since ASAP7 has no scan flop with an asynchronous reset.
-There are 16 chains, 15 on ``clk`` and one on ``pclk``, so no chain crosses a
-domain, and no chain ends on a synchronizer's first stage. Coarse clock gates
+There are 16 chains, 14 on ``clk`` and two on ``pclk`` (chains 14 and 15), so
+no chain crosses a domain, the longest is within 10% of the mean, and no chain ends on a synchronizer's first stage. Coarse clock gates
 (``asrc_clock_gate`` around an ICGx4 cell) stop the FIR, the back end, the ring
 write, the coefficient path and the APB register banks, with their test enable
 on ``scan_en``. In ``shift`` the SRAM chip enables are held off.
@@ -566,25 +568,31 @@ Clocking
 
 ``clk`` enters at the southwest corner, about 440 um of route from the far
 sinks. A root buffer at the pin drives a trunk on M6 and M7, at double width
-and spacing, to the centre of the sinks, and a balanced tree runs from there.
-Clock buffers are LVT and clock gates ICGx4 or stronger, because an RVT tree
-with ICGx1 gates is estimated at 410 ps of insertion and an LVT one at 290 ps.
-Insertion must stay within 350 ps and skew within 80 ps at the slow corner. The
-SRAM clock pins are hung on the register tree after clock tree synthesis and
-clocked about 35 ps (slow corner) or 20 ps (fast corner) ahead of the flops, so
-that the macros' 50 ps input hold needs few hold buffers. That lead is part of
-the 80 ps skew budget. ``pclk`` has its own small tree in the south.
+and spacing, to the centre of the sinks. The trunk end drives four taps, one
+at the centre of each quarter of the free registers, and each tap is the root
+of a balanced tree over its quarter. Every clock buffer and gate is SLVT, and
+gates are ICGx4 or stronger. On the tree stage's estimate at SS an LVT tree
+put the latest register at 440 ps (route-6), over the 350 ps limit, and one
+flavour keeps every branch tracking alike from SS to FF. Insertion must stay
+within 350 ps and skew within 80 ps at the slow corner. ``pclk`` has its own
+small tree in the south.
 
-The tree is built on the placement estimate, and the routed wires move its
-branches, so the ECO balances them again on the extraction of the routed
-block. A clock gate whose registers lead the free registers' mean by more
-than 20 ps is hung on a later net of the register tree before the ECO's fresh
-route. After that route, a gate whose registers lag the free registers' mean
-by more than 15 ps gets SLVT buffers in its tree, and an SRAM clock buffer
-whose macros lead it by more than 50 ps takes the RVT flavour. The flavours
-share one layout, so these swaps move no pin or wire. The threshold-swap
-step's setup repair also swaps cells on a failing path's launch clock, which
-gave the trunk's two buffers SLVT on route-5.
+A clock gate over 1,000 registers is cloned, one gate for each group of at
+most 600 registers, placed at its group's centre. The FIR gate becomes five
+gates of 490 registers and the back-end gate two of 568. The gates and the
+SRAM clock taps are hung after the trees are built: each goes on the tree net
+whose time, with an estimate of the wire to it, brings its registers to the
+free registers' mean arrival, or its macros 30 ps ahead of it. A feeder buffer
+beside the trunk end carries these branches, so that their long wires do not
+load the register trees' roots. Two timed passes hang each branch again. A
+branch still more than 8 ps late then gets a feeder of its own, and one more
+than 8 ps early gets a delay buffer of the tree list for every 12 ps ahead of
+its pin. The SRAM lead lets the macros' 50 ps input hold need few hold buffers,
+and it is part of the 80 ps skew budget. Facing macros share one tap buffer
+beside their clock pins.
+
+No clock pin moves after the tree stage, and the ECO's threshold swaps leave
+every clock cell in its flavour.
 
 Power
 -----

@@ -351,6 +351,11 @@ not counted. The planned value is 64.000 and the goal allows at most 64.0.
 Known gaps
 ----------
 
+The FIR accumulators hold 28 bits. A sum of 2,048 terms of exactly +32,768,
+which every coefficient of the phases summed at −32,768 gives, reaches 2^27 and
+overflows them. No run loads such a set, so what the FIR gives then is not
+checked.
+
 The mutant check catches 30 of the 30 mutants drawn over all modules and 18 of
 the 20 in control logic. Two of them are caught by the ``engine_stop`` run:
 stream 25's overload event held high in every cycle, which a ``pclk`` of
@@ -438,9 +443,10 @@ netlists from three random starts and from all ones. On route-1 every run but
 ``fill_late`` passed. ``fill_late`` failed from every start on both netlists,
 because the ring macros were never cleared and a window moved back by a change
 of ``LAG`` read words from before the reset. The ring clear after ``rst_n`` and
-the ring fill of the preamble came from that run, and the RTL now passes
-``fill_late`` from random starts in Verilator; the gate-level check has not yet
-been repeated on a netlist with the clear.
+the ring fill of the preamble came from that run. On route-8 every one of the
+twelve runs, ``clip_reset`` and ``fill_late`` among them, passed on the
+synthesized netlist and on the final netlist of release 1.0 (``gatesim``, 24 of
+24 items).
 
 Two scripts of the project run in Icarus on gate-level netlists with the kit's
 cell models, every threshold flavor mapped to the RVT model and a 10 ps
@@ -452,13 +458,14 @@ race the data:
   and shifts a pseudo-random sequence 64 bits longer than the longest chain
   through all 16 chains at once in shift mode. It passed on the scan, placed,
   clock tree and final databases of route-1 (chains of 596, 597 and 909 flops,
-  973 shift cycles). It failed as it should on a database with one SI pin cut
+  973 shift cycles) and on the final database of route-8 (14 chains of 638 or
+  639 flops and two of 454 and 455, 703 shift cycles). It failed as it should on a database with one SI pin cut
   and on a netlist with one chain link tied to 0.
 - ``make check-reset`` and ``make check-reset-final`` run both clocks at a
   ratio that is not whole, hold each reset for 40 ns, and read APB registers
   while the core leaves reset. No control output (``s_ready``, ``m_valid``,
   ``apb_pready``, ``apb_pslverr``, ``irq``) is unknown from the cycle the
   interface gives, and ``m_data`` and ``m_stream`` are known whenever
-  ``m_valid`` is high. It passed on the synthesized netlist and on route-1's
-  final netlist, and failed as it should on a netlist whose ``apb_pslverr``
+  ``m_valid`` is high. It passed on the synthesized netlist and on the final
+  netlists of route-1 and route-8, and failed as it should on a netlist whose ``apb_pslverr``
   flop had lost its reset.

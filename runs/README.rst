@@ -129,9 +129,37 @@ standard-cell area, macros aside (the macros add 19,902 um²).
      - 0 router, deck passed
      - 75,088 placed
      - 10,449
+   * - cts-M
+     - clock tree and repair, SLVT tree with four taps and cloned gates
+     - 0
+     - 0
+     - +5.0 ps
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - route-7
+     - sign-off from an empty build at e4793d1
+     - +18.5 (sign-off)
+     - 0
+     - +11.0 ps (sign-off)
+     - 0
+     - 0 router, deck passed
+     - 74,139 placed
+     - 10,357
+   * - route-8
+     - sign-off, route-7 with the ECO and later stages run again at 6fecb1d
+     - +15.5 (sign-off)
+     - 0
+     - +11.5 ps (sign-off)
+     - 0
+     - 0 router, deck passed
+     - 74,140 placed
+     - 10,357
 
 The records of these runs are in ``synthesis.rst``, ``placement.rst`` and
 ``clock_tree.rst``, ``route.rst``, ``power_grid.rst`` and ``signoff.rst``. Every clock tree
-run missed the insertion and skew limits on its own; route-6 met them once the ECO had
-balanced the branches on the routed extraction (``route.rst``). The
+run up to cts-E missed the insertion and skew limits on its own; route-6 met them once the
+ECO had balanced the branches on the routed extraction. Tree cts-M meets them at the tree
+stage (``clock_tree.rst``), and route-7 and route-8 are built on it (``route.rst``). The
 testbench and mutant runs are recorded in ``verification.rst``.

@@ -174,3 +174,91 @@ lagged by 24.4 ps) and the two SRAM clock buffers on the trunk's end RVT
 insertion and 67.8 ps of skew at the slow corner, within 350 and 80 ps for the
 first time (``route.rst``). The insertion is now set by the free registers'
 latest leaf, 2.3 ps inside the limit.
+
+Tree stage redesign
+-------------------
+
+Balancing in the ECO left two faults: the tree stage alone missed both limits,
+and the ECO's swaps left SLVT, RVT and LVT cells in one tree.
+Read on its own estimate at SS, route-6's tree gave 480.6 ps of insertion and
+146.5 ps of skew. The path to the latest register showed where the time went:
+the clock left the trunk's end buffer at 169.8 ps because that buffer drove
+every gate and SRAM tap over long wires (100 fF), the FIR gate's one tree
+took another 136 ps to reach the gate's output and three levels beyond it,
+and each LVT level cost 40 to 47 ps.
+
+Each tree below was built by ``flow/cts.tcl`` variants on a saved placement
+and read by ``make check-clock`` (``flow/scripts/clock_report.tcl``) on the
+tree stage's estimate at SS. Trees cts-F to cts-H ran on route-6's placement
+and RC, cts-I and cts-J on route-6's placement with the RC refitted on route-6
+(``runs/rc_correlation.rst``), and cts-K to cts-N on a placement of the new
+scan split with that RC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 54 12 12 12
+
+   * - tree
+     - change
+     - insertion (ps)
+     - skew (ps)
+     - register mean (ps)
+   * - cts-F
+     - route-6's tree (cts-E, LVT)
+     - 480.6
+     - 146.5
+     - 410.8
+   * - cts-G
+     - SLVT clock-tree list
+     - 425.7
+     - 131.9
+     - 363.4
+   * - cts-H
+     - cts-G with gates over 700 registers cloned
+     - 424.5
+     - 117.3
+     - 375.8
+   * - cts-I
+     - cts-H, RC refitted, a feeder for gates and SRAM taps, two timed passes
+     - 342.9
+     - 89.3
+     - 313.9
+   * - cts-J
+     - cts-I with the tree builder's buffer distances at 100 um
+     - 347.3
+     - 89.9
+     - 306.3
+   * - cts-K
+     - cts-I on the new placement, groups of 600, delay buffers for early
+       branches
+     - 364.9
+     - 71.2
+     - 333.2
+   * - cts-L
+     - cts-K with own feeders for late branches
+     - 381.9
+     - 93.2
+     - 337.1
+   * - cts-M
+     - cts-L with four taps on the trunk end, one tree per quarter
+     - 328.7
+     - 69.5
+     - 295.1
+   * - cts-N
+     - cts-L with leaf clusters of 40 sinks across 50 um
+     - 378.4
+     - 85.8
+     - 333.1
+
+SLVT cells took about 55 ps off every path (cts-G), and the clones took the
+FIR branch from 456 to about 340 ps mean, but the trunk end still carried all
+the long wires. The feeder removed that load (cts-I). On the new placement one
+register tree from the trunk end spread the free registers from 305 to 361 ps
+(cts-K), and its latest leaves lay in the FIR area, 120 um north of the
+trunk's end. With four taps each tree spans a quarter of the free registers,
+and they read 269 to 304 ps (cts-M). A global route of cts-K read 346.1 ps and
+79.5 ps, 19 ps below the tree stage's estimate. cts-M is the tree of
+``flow/cts.tcl`` from commit e4793d1 on, and route-7 is its first whole run.
+On route-8's final extraction it read 306.6 ps of insertion and 85.8 ps of
+skew (``route.rst``): the branches balanced on the estimate drift apart once
+routed, by up to 26 ps for the far FIR gates.

@@ -16,7 +16,9 @@ The kit's ``setRC.tcl`` was fitted on other designs. The values in use were
 fitted by ``flow/scripts/rc_fit.tcl`` on route-1's detailed route (7,255
 nets, 47.4% of them within 10% of their own extraction), by least squares on
 relative error with weights narrowed in bands of 30, 20 and 10% around the
-previous solution. They have not changed since, so routes 3 to 6 ran on them.
+previous solution. Routes 3 to 6 ran on them. Routes 7 and 8 ran on the
+values fitted again on route-6's global route against its final extraction,
+which ``flow/rc_fit.tcl`` now holds.
 The bound fits the same per-layer form to each net's routed length per layer
 in place of its global-route length, which leaves only the spread of
 extracted capacitance per um.
@@ -48,6 +50,10 @@ extracted capacitance per um.
      - route-5 and route-6
      - 7,084
      - 47.7%
+   * - fitted again on route-6's final database
+     - route-8
+     - 7,268
+     - 46.7%
    * - bound, routed length per layer
      - route-1
      - not recorded
@@ -214,8 +220,12 @@ over them use M5 to M7 like the rest, and no layer stands for them. The
 refit would move the placement estimate from 0.1838 to 0.1810 fF/um for
 signal wires and from 19.59 to 13.69 ohm/um for clock wires. On route-6's ``6_cts.odb`` it gives
 13.1 ps of worst setup slack against 10.6 ps with the values in use, which
-takes the post-CTS gap to sign-off's 19.8 ps from 9.2 to 6.7 ps. For 0.3
-points it is not worth a new build, so no further attempt was made.
+takes the post-CTS gap to sign-off's 19.8 ps from 9.2 to 6.7 ps. The refit was
+taken into the flow for its clock figure, which the tree stage's estimate
+needs (``clock_tree.rst``), and route-8 ran on it. There the capacitance figure
+read 46.7% of 7,268 nets, below the 48.0% that the refit gave on route-6's own
+nets, and the post-CTS gap 4.8 ps (10.7 ps after the tree against 15.5 ps at
+sign-off).
 
 Meeting 90% needs an estimate with a term for each net's neighbours, which
 the per-layer form cannot carry, together with a global route that puts on
@@ -224,7 +234,8 @@ M2 no more than the detailed router keeps there.
 Not checked
 -----------
 
-The split was made at the slow corner only, on route-6 alone. OpenRCX
+The split was made at the slow corner only, on route-6 alone; ``make
+rc-analysis`` was not run on route-8. OpenRCX
 grounded every coupling below 0.1 fF, so the coupling shares understate many
 small couplings, although the totals are unchanged. The slack of the refit
 was read on route-6's tree database, not on a build placed and routed with

@@ -483,3 +483,159 @@ before the fresh route, on an estimate that does not cover the moved clock
 pins. RC correlation read 47.7% of 7,084 nets and stays open; the post-CTS
 gap was 9.2 ps, and the stage margins, scan shift, the four-state reset runs
 and the floorplan check passed.
+
+Run route-7
+-----------
+
+Run route-7 is a whole ``make signoff`` from an empty build folder at commit
+e4793d1, with the scan split into 14 ``clk`` and 2 ``pclk`` chains, the RC
+refitted on route-6, the tree of cts-M (``clock_tree.rst``) and an ECO that
+moves no clock pin and swaps no clock cell. At the tree stage the own report
+read, on the placement estimate at SS:
+
+.. code-block:: text
+
+   free                                           4960    268.6    288.2    303.6
+   u_fir.u_gate.u_icg_1                            490    307.3    319.1    328.7
+   u_in.u_hold_gate.u_icg                          128    317.9    321.9    324.7
+   g_state\[1\].u_state.u_macro/clk                259.6,  35.5 ps ahead of the register mean
+   g_ring\[0\].u_ring.u_macro/clk                  302.4,  -7.3 ps ahead of the register mean
+   clk insertion 328.7 ps (limit 350), skew 69.5 ps (limit 80), register mean 295.1 ps
+
+Global route and its repair left setup at 0 and hold at +5.0 ps. Detailed
+routing took 28.5 minutes and kept six rect-only markers on M5 in the trunk
+(``clk_root_net``), which the ECO's fresh route cleared (0 markers, 16
+minutes). The routed extraction read −57.0 ps of setup and −1.7 ps of hold.
+The ECO added 78 buffers for slew and 2,326 hold buffers, against 5 on route-6.
+Of the 3,035 hold buffers in the final database, 2,725 drive scan-in pins:
+with four taps and the cloned gates, neighbouring flops of one chain now sit
+on different branches, and the ECO's hold repair keeps 15 ps of margin. The threshold-swap step then left setup at
++18.5 ps and hold at +11.0 ps, with 27 swaps and no clock cell touched.
+
+``signoff run`` gave SIGNOFF FAIL on one check:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 1517 s
+           fail slew/func/TT: 74.099 ps (at most 60), u_apb_sees_core_reset.sync$_DFF_PN0_/CLK; 4 of 9855 pins over
+   SIGNOFF FAIL asrc (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The four pins are the ``pclk`` reset synchronizers at the south edge, which the
+tree builder put on a leaf buffer 73 to 77 um away; the farthest registers
+that passed sat 57 um from theirs. The fix is a buffer of the tree list beside
+any register over 65 um from its clock driver, placed by the ECO before its
+fresh route (commit 6fecb1d). The own scripts did not run on route-7: its
+``checks`` target saw the new ECO script, began the ECO again and was
+stopped.
+
+Run route-8
+-----------
+
+Run route-8 is route-7's build with the ECO and every later stage run again at
+commit 6fecb1d, whose only flow change is the ECO's buffer beside registers far
+from their clock driver. The stages before the ECO have the same inputs at
+both commits and repeat exactly at their fixed thread counts, so they were not
+run again. The ECO put ``clk_far_0`` beside the four ``pclk`` reset
+synchronizers, added the same 78 repair and 2,326 hold buffers, and its fresh
+route ended with no marker. The threshold-swap step left setup at +15.5 ps and
+hold at +11.5 ps with 28 swaps, and left all 617 clock cells alone.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 959 s
+   PASS  clocks       16 of 16 items passed, 1326 s
+           pass slew/func/TT: 58.057 ps (at most 60), g_track[6].u_track.decay_in[3]$_DFF_P_/CLK; 0 of 9855 pins over
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS asrc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own scripts passed for the scan shift (16 chains, 703 shift cycles), both
+four-state reset runs, the SLVT share (16.29%), the floorplan and scan targets
+(longest chain 639 flops, 3.8% over the mean) and the stage margins. Two
+missed. The clock report on the final extraction read 306.6 ps of insertion,
+met, and 85.8 ps of skew against 80 ps:
+
+.. code-block:: text
+
+   u_fir.u_gate.u_icg_1                            490    272.8    287.5    306.6
+   u_fir.u_gate.u_icg                              490    272.1    284.5    295.8
+   free                                           4960    243.6    261.3    277.3
+   g_ring\[2\].u_ring.u_macro/clk                  220.8,  46.8 ps ahead of the register mean
+   clk insertion 306.6 ps (limit 350), skew 85.8 ps (limit 80), register mean 267.6 ps
+
+On the tree stage's estimate the FIR gates' registers lay within 11 ps of the
+free registers' mean; on the extraction two of them lie 23 and 26 ps after it,
+because their feeders' 120 to 150 um wires routed slower against the free
+trees than the estimate had them, and the ring macros of one tap lead by 47 ps.
+The RC correlation read 46.7% of 7,268 nets against 90%, with the post-CTS gap
+at 4.8 ps (``rc_correlation.rst``). Both stay in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-6
+     - route-8
+     - limit
+   * - setup, func, SS
+     - +19.8 ps
+     - +15.5 ps, ``u_in.write_count[0]`` to ``u_in.hold_data[43]``
+     - 0
+   * - hold, FF, beyond 8 ps
+     - +1.6 ps
+     - +11.5 ps, scan path into ``g_track[6].u_track.result_position[11]/SI``
+     - 0
+   * - clk insertion (own, SS), tree stage and final
+     - 480.6 ps, 347.7 ps
+     - 328.7 ps, 306.6 ps
+     - 350 ps
+   * - clk skew (own, SS), tree stage and final
+     - 146.5 ps, 67.8 ps
+     - 69.5 ps, 85.8 ps
+     - 80 ps
+   * - port skew, clk, SS
+     - 26.3 ps
+     - 14.3 ps
+     - 50 ps
+   * - clock slew, TT
+     - 54.2 ps
+     - 58.1 ps
+     - 60 ps
+   * - static IR drop, worst rail
+     - 2.31%
+     - 1.97%
+     - 2.5%
+   * - SLVT share (own)
+     - 15.47%
+     - 16.29%
+     - 32%
+   * - clock cells by flavour
+     - LVT tree, 134 SLVT and 2 RVT after the ECO's swaps
+     - 605 SLVT; 12 dummy loads of the tree builder, 3 LVT and 9 RVT
+     - clock-tree list
+   * - clock pins moved after routing
+     - 2 gates
+     - none
+     - none
+   * - longest scan chain
+     - 909 flops (``pclk``)
+     - 639 flops, 3.8% over the mean
+     - 10% over the mean
+   * - RC correlation, post-CTS gap
+     - 47.7% of 7,084 nets, 9.2 ps
+     - 46.7% of 7,268 nets, 4.8 ps
+     - 90%, 25 ps
+   * - power, TT, workload
+     - 85.6 mW
+     - 87.3 mW
+     - none
+   * - placed cells, cell area
+     - 75,088, 10,449 um²
+     - 74,140, 10,357 um²
+     - 100,000 cells
+
+Hold improved by 10 ps because no clock pin moves after routing, but it cost
+2,326 hold buffers on scan paths, where neighbouring flops of a chain now hang
+on different branches. The skew miss is the price of balancing on the tree
+stage's estimate alone: the feeders of the far FIR gates need an estimate of
+their routed wires there, or a trim within the clock-tree list after routing.
+Neither was run.

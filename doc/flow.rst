@@ -1,0 +1,474 @@
+Soursop-ASRC flow
+=================
+
+The block is built from its RTL to the hand-off views by GNU make. Synthesis
+runs through OpenROAD-flow-scripts with this block's settings, and every later
+step is a Tcl stage in ``flow/``, run as an OpenROAD session that reads the
+database of the stage before it and writes its own. A technology setup,
+derived from the installed ASAP7 kit when the build starts, gives every stage
+its corners, layers, cell lists and wire estimates. The stages are mostly
+plain sequences of tool commands. The floorplan, the power grid and the clock
+structure are this block's own, and the rest can serve another ASAP7 block
+with its names changed.
+
+Technology setup
+----------------
+
+``flow/tech.tcl`` (``make tech``) reads the platform in
+``$FLOW_HOME/platforms/asap7`` and writes six files to ``build/tech/``, which
+the stages source. It stops with an error when a layer, a cell pattern or an
+RC figure that it expects is missing, so a different kit release fails here
+rather than in a later stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - file
+     - content
+     - taken from
+   * - ``corners.tcl``
+     - corners ``slow`` and ``fast``, with the NLDM Liberty of the LVT, RVT
+       and SLVT cells at SS and FF and the single typical view of each SRAM
+       read at both
+     - ``lib/NLDM``
+   * - ``layers.tcl``
+     - signal routing on M2 to M7, clock routing on M4 to M7, power on M8 and
+       M9
+     - the technology LEF, which must hold M2, M4, M7, M8 and M9
+   * - ``dont_use.tcl``
+     - the don't-use list
+     - the cell LEFs of the three flavours
+   * - ``cells.tcl``
+     - clock buffers, clock root buffer, clock gates and hold buffers
+     - the cell LEFs
+   * - ``vt.tcl``
+     - the SLVT cap
+     - a fixed value, 32%
+   * - ``wire_rc.tcl``
+     - resistance and capacitance per layer and via, and the placement
+       estimates
+     - ``setRC.tcl``, ``rcx_patterns.rules`` and ``flow/rc_fit.tcl``
+
+Drive strength is read from the cell name (``BUFx12f`` is 12, ``ICGx2p67DC``
+2.67 and ``HB1xp67`` 0.67), and every list is sorted by it. The routing stage
+and the ECO narrow the clock layers to M6 and M7, because with M4 to M7
+allowed the router keeps the trunk and the tree on M4 and M5, where a wire
+has about 1.6 times the resistance.
+
+Cell lists
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - list
+     - rule
+     - cells in route-8's build
+   * - don't use
+     - fractional drives (names with ``x1p`` or ``xp``), ``DFFHQx4`` and
+       clock gates below x4, in every flavour
+     - 207
+   * - clock buffers
+     - SLVT buffers of drive 4 or more
+     - ``BUFx4`` to ``BUFx24``, 10 cells
+   * - clock root
+     - the strongest clock buffer
+     - ``BUFx24_ASAP7_75t_SL``
+   * - clock gates
+     - SLVT clock gates of drive 4 or more
+     - ``ICGx4DC`` to ``ICGx8DC``, 6 cells
+   * - hold buffers
+     - RVT ``HB1xp67`` to ``HB4xp67`` and ``BUFx2``
+     - 5 cells
+
+Weak and fractional cells crowd the pins, ``DFFHQx4`` has no scan twin, and
+clock gates below x4 would put the tree over its insertion budget. The clock
+list is SLVT because an LVT tree from the southwest pin put the latest
+register at 440 ps on the tree stage's estimate (route-6), and one flavour
+keeps every branch tracking alike between corners. The delay
+cells of the hold list are also on the don't-use list, so each hold repair
+releases them for its own run and bars them again afterwards. Synthesis keeps
+its own list on the command line (``flow/synth/synth.mk``), which adds every
+scan flop and clock gate, because ``flow/scan.tcl`` puts the scan flops in
+and the clock gates come only from ``asrc_clock_gate``.
+
+SLVT cells may make up at most 32% of the standard-cell instances, with taps
+and fillers left out. Synthesis maps to all three flavours, the repair steps
+take any flavour that is not barred, and the threshold-swap step of the ECO
+moves data-path cells to SLVT for slew and for setup, leaving every clock cell
+in the clock list's flavour. None of
+these steps stops at the cap. It is held by check: ``flow/eco_vt.tcl`` prints
+the share after its swaps, and ``make check-slvt``
+(``flow/scripts/vt_share.py``) fails a final database over the value in
+``build/tech/vt.tcl``. The share was 18.0% after synthesis (synth-1) and
+15.47% on the final database of route-6 and 16.29% on that of route-8.
+
+Wire RC
+-------
+
+The kit's ``setRC.tcl`` gives M1 to M7 and the vias. It has no figure for M8
+and M9, so their resistance is taken from the extraction rules at minimum
+width (8.45 and 8.89 ohm/um). Where ``flow/rc_fit.tcl`` exists, its lines
+replace the kit's for M2 to M7 and give the placement estimate. Without it,
+signal wires are estimated over M2 to M5 and clock wires as M5, because the
+kit's clock figure of 51.4 ohm/um overstates a tree routed on M4 to M7.
+
+``flow/scripts/rc_fit.tcl`` (``make rc-fit``) fits the per-layer values of the
+global-route estimate to OpenRCX on the routed database, by least squares on
+relative error over the nets with more than 20 um of route. Capacitance is
+reweighted in bands that narrow to 10% around the previous solution, because
+coupling spreads widely and the far nets would otherwise pull the bulk off
+the band. Resistance is fitted from each driver to its loads, because global
+routing hangs a stub on every pin whose resistance no load sees. The
+placement estimate spreads the fitted global-route RC of each class over its
+Steiner length, so that it carries the detours and pin stubs of global
+routing.
+
+The values in use were fitted on route-6, its global route against the
+extraction of its final database (``7_1_global.odb``, ``8_final.odb`` and
+``8_final_slow.spef``). Routes 1 to 6 ran on a fit to route-1's detailed
+route.
+
+.. list-table:: Per-layer RC, kit and fitted on route-6
+   :header-rows: 1
+
+   * - layer
+     - kit R (ohm/um)
+     - fitted R (ohm/um)
+     - kit C (fF/um)
+     - fitted C (fF/um)
+   * - M2
+     - 46.23
+     - 37.65
+     - 0.1845
+     - 0.1154
+   * - M3
+     - 36.33
+     - 35.39
+     - 0.1540
+     - 0.1649
+   * - M4
+     - 20.31
+     - 18.96
+     - 0.1894
+     - 0.1682
+   * - M5
+     - 19.30
+     - 18.70
+     - 0.1716
+     - 0.1887
+   * - M6
+     - 11.86
+     - 12.00
+     - 0.1761
+     - 0.1795
+   * - M7
+     - 12.53
+     - 12.43
+     - 0.1470
+     - 0.1943
+
+The fitted placement estimate is 35.30 ohm/um and 0.1810 fF/um for signal
+wires and 13.69 ohm/um and 0.1923 fF/um for clock wires (route-6). The clock
+figure fell from route-1's 19.59 ohm/um because route-6's clock routes lie on
+M6 and M7, with the trunk at double width.
+
+The requirement is that the global-route capacitance of 90% of the nets over
+20 um lies within 10% of extraction, and that the worst setup slack after the
+clock tree lies within 25 ps of sign-off's. ``make check-rc``
+(``flow/scripts/rc_correlation.tcl``) measures both on the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RC
+     - nets over 20 um
+     - within 10% of extraction
+     - post-CTS slack against sign-off
+   * - route-1
+     - kit
+     - 7,221
+     - 35.1%
+     - not measured
+   * - route-1
+     - fitted
+     - 7,221
+     - 47.0%
+     - 22.5 ps
+   * - route-3
+     - fitted
+     - not recorded
+     - 47.5%
+     - 31.1 ps
+   * - route-4
+     - fitted
+     - not recorded
+     - 47.5%
+     - 14.8 ps
+   * - route-5
+     - fitted
+     - 7,084
+     - 47.7%
+     - 8.6 ps
+   * - route-6
+     - fitted
+     - 7,084
+     - 47.7%
+     - 9.2 ps
+   * - route-8
+     - refitted on route-6
+     - 7,268
+     - 46.7%
+     - 4.8 ps
+   * - required
+     -
+     -
+     - 90%
+     - 25 ps
+
+The capacitance figure misses, and no per-layer fit can close it. Fitted to
+each net's routed length on each layer, which leaves no error of length or
+layer, the same form reaches only 50.8% (route-3). The rest of the spread is
+coupling to neighbouring wires, which a value per layer cannot carry. The
+worst nets of route-6 are short ones that the estimate puts at two to four
+times their extraction:
+
+.. code-block:: text
+
+   net                                                length um global fF  extr. fF error %
+   _052916_                                                24.2     14.98      3.37   343.9
+   _068873_                                               108.4     20.43      6.46   216.5
+   clk_macro_2_net                                         20.5      3.61      1.41   156.3
+
+The slack half of the requirement is met (4.8 ps on route-8). The correlation work is recorded in
+``runs/rc_correlation.rst``.
+
+Stage margins
+-------------
+
+Each stage repairs setup with a margin from ``flow/stage_margins.tcl``. The
+margin is the worst setup slack that the stage lost by the final database on
+route-1, rounded up to 5 ps, with 10 ps at least. ``make margins``
+(``flow/scripts/stage_margins.tcl``) measures each stage's worst slack at the
+slow corner in a session of its own, with the ``func`` constraints and the
+parasitics of that stage: the placement estimate after placement and the
+clock tree, the global-route estimate after global routing, and extraction
+after detailed routing and at the end. It then writes the file.
+``make check-margins`` measures a later run the same way and fails when a
+stage loses more than its margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - used by
+     - slack, route-1 (ps)
+     - lost, route-1 (ps)
+     - margin (ps)
+     - slack, route-8 (ps)
+     - lost, route-8 (ps)
+   * - placement
+     - ``flow/place.tcl``
+     - 24.3
+     - 16.5
+     - 20
+     - 19.9
+     - 4.4
+   * - clock tree
+     - ``flow/cts.tcl``
+     - −14.7
+     - −22.5
+     - 10
+     - 10.7
+     - −4.8
+   * - global route
+     - ``flow/route.tcl``
+     - 15.8
+     - 8.0
+     - 10
+     - 10.6
+     - −4.9
+   * - detailed route
+     - ``flow/eco.tcl``
+     - 8.2
+     - 0.4
+     - 10
+     - −57.0
+     - −72.5
+   * - final
+     -
+     - 7.8
+     -
+     -
+     - 15.5
+     -
+
+A negative loss means that the slack rose by the end. On route-8 every stage
+lost less than its margin, and the check passed. The detailed-route slack is
+that of the route before the ECO, which repairs on the routed extraction with
+this margin, so route-8's large gain there is the ECO's repair.
+
+Hold is repaired with fixed margins in the stages: 5 ps after the clock tree
+and at global route, and 15 ps in the ECO, because sign-off read port hold
+paths up to 10 ps worse than the flow's own view on route-1. Slew and
+capacitance are repaired with 10% margin, and the threshold-swap step moves
+drivers above 95% of the 320 ps slew limit to SLVT.
+
+Stages
+------
+
+Databases are written to ``build/asrc/`` and logs to ``build/asrc/logs/``.
+The stages run on 4 threads, and routing and the ECO on 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 22 38
+
+   * - target
+     - scripts
+     - reads
+     - writes
+   * - ``synth``
+     - ``flow/synth/synth.mk``, ``config.mk`` and ``synth.tcl`` in
+       OpenROAD-flow-scripts
+     - ``rtl/*.sv``, ``constraints/asrc_func.sdc``
+     - ``build/synth/asrc.v``
+   * - ``tech``
+     - ``flow/tech.tcl``
+     - the kit, ``flow/rc_fit.tcl``
+     - ``build/tech/*.tcl``
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``
+     - the netlist
+     - ``2_floorplan.odb``
+   * - ``pdn``
+     - ``flow/pdn.tcl``
+     - ``2_floorplan.odb``
+     - ``3_pdn.odb``
+   * - ``scan``
+     - ``flow/scan.tcl``
+     - ``3_pdn.odb``
+     - ``4_scan.odb``
+   * - ``place``
+     - ``flow/place.tcl``
+     - ``4_scan.odb``
+     - ``5_place.odb``
+   * - ``cts``
+     - ``flow/cts.tcl``
+     - ``5_place.odb``
+     - ``6_cts.odb``
+   * - ``route``
+     - ``flow/route.tcl``
+     - ``6_cts.odb``
+     - ``7_1_global.odb``, ``7_route.odb``
+   * - ``eco``
+     - ``flow/extract.tcl``, ``flow/eco.tcl``, ``flow/extract.tcl`` again,
+       ``flow/eco_vt.tcl``
+     - ``7_route.odb``
+     - ``7_route.spef``, ``7_eco_route.odb``, ``7_eco_route.spef``,
+       ``7_eco.odb``
+   * - ``final``
+     - ``flow/final.tcl``, once for the layout and once for each corner's
+       timing model
+     - ``7_eco.odb``, ``8_final.sdc``
+     - ``8_final.odb``, ``.def``, ``.v``, ``.lef``, ``.gds``, and
+       ``8_final_slow`` and ``8_final_fast`` as ``.spef`` and ``.lib``
+   * - ``views``
+     - the Makefile, ``flow/view_sdc.tcl`` once for each mode and corner
+     - the final stage's files
+     - ``build/handoff/``
+
+Each stage's target depends on a stamp in ``build/stamps/`` that holds the
+SHA-256 of each of its inputs: its scripts, the database before it, and from
+placement to the ECO the ``func`` constraints, the technology files and
+``flow/stage_margins.tcl``. The stamp is rewritten only when a hash changes.
+A stage therefore reruns when the content of an input changes and never on a
+new date alone, so a fresh checkout, a copy or a touch reruns nothing. A stage
+that reruns and writes a different database reruns the stages after it.
+
+To restart at a stage, delete its database (or its stamp) and make the last
+target wanted. ``make clean-flow`` removes ``build/asrc/`` and the stamps of
+the floorplan to placement, so the next ``make place`` starts from the
+netlist. Note that ``constraints/asrc_func.sdc`` is an input of synthesis as
+well as of every stage from placement on, so any edit to it rebuilds the
+whole block. ``flow/rc_fit.tcl`` and ``flow/stage_margins.tcl`` are committed
+and written only by ``make rc-fit`` and ``make margins``. A new RC file
+reruns the technology setup and every stage from placement on, and a new
+margins file every stage from placement on.
+
+The ECO target runs its four sessions in one recipe, so a change to any of
+its scripts reruns the whole ECO, fresh route included. The threshold-swap
+step reads ``7_eco_route.odb`` and its extraction and leaves them unchanged,
+so it can be run again alone on them.
+
+Kit and block
+-------------
+
+Another ASAP7 block replaces the files marked as the block's own, refits the
+generated files on its own routed database, and keeps the rest with its
+names changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - file
+     - level
+     - what is the block's
+   * - ``flow/floorplan.tcl``
+     - block
+     - all of it: outline from utilization, macro rows and channels, pins by
+       edge, the clock pin at the southwest corner
+   * - ``flow/pdn.tcl``
+     - block
+     - strap offsets centred on the ring channel and the macro grid's
+       masters. The strap widths and pitches, and the stacks ending on M7,
+       carry over.
+   * - ``flow/cts.tcl``, ``flow/scripts/clock_branches.tcl``
+     - block
+     - the clock structure: trunk from the pin, four taps, gates cloned over
+       1,000 registers, gates and SRAM taps hung on the timed tree, one
+       buffer for each pair of facing SRAMs
+   * - ``flow/eco_vt.tcl``
+     - kit
+     - nothing
+   * - ``flow/eco.tcl``
+     - kit
+     - the trunk's wide-wire rule on ``clk_root_net``
+   * - ``flow/scan.tcl``
+     - kit
+     - the split into 14 chains on ``clk`` and 2 on ``pclk``
+   * - ``flow/tech.tcl``
+     - kit
+     - the three SRAM names of ``corners.tcl``
+   * - ``flow/final.tcl``
+     - kit
+     - the SRAM LEF names
+   * - ``flow/place.tcl``, ``flow/route.tcl``, ``flow/extract.tcl``
+     - kit
+     - nothing beyond leaving ``scan_en`` free during repair
+   * - ``flow/synth/*``
+     - kit
+     - design name, SRAM list, and the registers kept apart in
+       ``synth.tcl``
+   * - ``flow/rc_fit.tcl``, ``flow/stage_margins.tcl``
+     - generated
+     - all of it, fitted on this block's runs
+   * - ``flow/view_sdc.tcl``
+     - kit
+     - nothing
+   * - ``flow/scripts/rc_fit.tcl``, ``rc_correlation.tcl``, ``rc_analysis.tcl``,
+       ``stage_margins.tcl``, ``wire_length.tcl``, ``netlist_walk.tcl``,
+       ``check_constraints.tcl``, ``vt_share.py``, ``layout_png.py``
+     - kit
+     - nothing
+   * - ``flow/scripts/bumps.tcl``
+     - chip
+     - the chip's bump pattern
+   * - ``flow/scripts/check_floorplan.tcl``, ``clock_report.tcl``,
+       ``scan_chains.tcl``, ``gate_sim.py``
+     - block
+     - the targets and benches that they check

@@ -639,3 +639,20 @@ on different branches. The skew miss is the price of balancing on the tree
 stage's estimate alone: the feeders of the far FIR gates need an estimate of
 their routed wires there, or a trim within the clock-tree list after routing.
 Neither was run.
+
+``signoff run --release`` on route-8's build took 53 minutes and gave:
+
+.. code-block:: text
+
+   ERROR faults       5 of 7 items passed, 565 s
+           error clock_root_weak: the command fails without the fault: clk misses its insertion or skew limit
+           error rc_signal_cap: the command fails without the fault: net length um global fF extr. fF error %
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL asrc (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels
+
+Every other check passed as in the plain run. The planted faults of the
+floorplan and scan check, the scan shift, the four-state reset run, the SLVT
+share and the stage margins were caught. The clock report and the RC
+correlation fail on the clean copy, because the skew and RC targets are open,
+so their faults show nothing until those targets are met.
+

@@ -15,7 +15,7 @@ export BUILD_DIR = $(BUILD)
 export NETLIST
 export SDC
 
-.PHONY: all synth tech floorplan pdn scan place cts route eco final views signoff checks check-clock check-clock-final \
+.PHONY: all synth tech floorplan pdn scan place cts route trim eco final views signoff checks check-clock check-clock-final \
   check-floorplan-final check-slvt check-scan check-reset check-reset-final check-rc check-margins \
   rc-fit rc-analysis margins image ci ci-flow check-floorplan clean-flow FORCE
 all: place
@@ -82,14 +82,23 @@ $(BUILD)/7_route.odb: $(STAMPS)/route.hash
 	$(OPENROAD8) -log $(BUILD)/logs/7_route.log flow/route.tcl
 route: $(BUILD)/7_route.odb
 
-# eco on the routed database, with the routed parasitics extracted in a session of their own
-# then threshold swaps on the new route's extraction, which keep every pin and wire in place
-$(STAMPS)/eco.hash: FORCE flow/eco.tcl flow/eco_vt.tcl \
-  flow/stage_margins.tcl flow/extract.tcl $(BUILD)/7_route.odb \
-  $(SDC) $(TECH_FILES)
+# delay buffers ahead of early macro taps, timed on the routed extraction and routed again before
+# the eco, whose hold repair then sees them with their wires
+$(STAMPS)/trim.hash: FORCE flow/clock_trim.tcl flow/scripts/clock_branches.tcl flow/extract.tcl \
+  $(BUILD)/7_route.odb $(SDC) $(TECH_FILES)
+	$(stamp)
+$(BUILD)/7_trim.odb: $(STAMPS)/trim.hash
+	ODB=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef $(OPENROAD8) -log $(BUILD)/logs/7_extract.log flow/extract.tcl
+	$(OPENROAD8) -log $(BUILD)/logs/7_trim.log flow/clock_trim.tcl
+	ODB=$(BUILD)/7_trim.odb SPEF=$(BUILD)/7_trim.spef $(OPENROAD8) -log $(BUILD)/logs/7_trim_extract.log flow/extract.tcl
+trim: $(BUILD)/7_trim.odb
+
+# eco on the trimmed database and its extraction, then threshold swaps on the new route's
+# extraction, which keep every pin and wire in place
+$(STAMPS)/eco.hash: FORCE flow/eco.tcl flow/eco_vt.tcl flow/stage_margins.tcl flow/extract.tcl \
+  $(BUILD)/7_trim.odb $(SDC) $(TECH_FILES)
 	$(stamp)
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.hash
-	ODB=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef $(OPENROAD8) -log $(BUILD)/logs/7_extract.log flow/extract.tcl
 	$(OPENROAD8) -log $(BUILD)/logs/7_eco.log flow/eco.tcl
 	ODB=$(BUILD)/7_eco_route.odb SPEF=$(BUILD)/7_eco_route.spef $(OPENROAD8) -log $(BUILD)/logs/7_eco_extract.log \
 	  flow/extract.tcl

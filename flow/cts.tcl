@@ -181,6 +181,8 @@ detailed_placement
 # balanced trees below the trunk and on pclk
 # leaf clusters of 40 sinks across 60 um gave 79.5 ps of clock slew at TT on route-2 below the FIR
 # slices, against 60 ps, so clusters are held to 30 sinks across 45 um
+# the tree builder's dummy loads are barred, because it takes them from every inverter and
+# flavour (route-8 held 218, 31 of them LVT or RVT) and the tree keeps to the clock-tree list
 set tree_nets [concat $tap_nets pclk]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -188,7 +190,8 @@ foreach inst [$block getInsts] {
   }
 }
 clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_$tree_flavour \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 45 -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 45 -apply_ndr none \
+  -dont_use_dummy_load
 
 # the tree builder puts a root buffer between the trunk end or a gate and its tree, which only
 # adds a stage, so each is removed

@@ -2,7 +2,7 @@ set_thread_count 8
 suppress_message STA 1212
 suppress_message STA 1111
 source $::env(TECH_DIR)/corners.tcl
-read_db $::env(BUILD_DIR)/7_route.odb
+read_db $::env(BUILD_DIR)/7_trim.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(TECH_DIR)/dont_use.tcl
@@ -28,7 +28,7 @@ foreach net [$block getNets] {
 # extraction runs in a session of its own, because it drops the router's patches from the database
 # that it works on
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(BUILD_DIR)/7_route.spef
+  read_spef -corner $corner $::env(BUILD_DIR)/7_trim.spef
 }
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
@@ -41,7 +41,7 @@ puts "slew, capacitance and fanout violations: $electrical"
 # markers that the detailed route left call for a new route too, because route-3's trunk kept six
 # rect-only markers on M5 through the router's last passes
 set marker_nets {}
-set file [open $::env(BUILD_DIR)/logs/7_route_drc.rpt]
+set file [open $::env(BUILD_DIR)/logs/7_trim_drc.rpt]
 foreach line [split [read $file] \n] {
   if {[string match "*srcs:*" $line]} {
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
@@ -157,13 +157,6 @@ if {$setup < 0 || $hold < $hold_margin * 1e-12 || $electrical > 0 || [llength $m
   repair_timing -setup -setup_margin $setup_margin(detailed_route)
   detailed_placement
   check_placement
-
-  # the trunk is widened on m6 and m7 only
-  # at double width on m5 its jogs left six rect-only markers through the router's last passes on
-  # route-3, and m7 takes three times the width because the deck bars an even multiple on a
-  # horizontal m7 wire (two M7.W.3 markers on route-4)
-  create_ndr -name clock_trunk_upper -width {M6 *2 M7 *3} -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
-  assign_ndr -ndr clock_trunk_upper -net clk_root_net
 
   # every wire is routed afresh from the kept guides
   # on route-3 an incremental route over the old wires stopped three times with DRT-1231 on untouched

@@ -4,9 +4,9 @@ Design review
 The plan was reviewed against the requirements and the locked limits before any
 design work, by reviewers who had no part in it. A second reading of the plan
 added the cases C1 to C6, and the first gate-level runs of sign-off added C7.
-The cases D1 to D6 were found by reading the records of route-6.
-Each finding below was worked through the plan and
-the kit's views, and the specification carries its fix. The test or run named
+The cases D1 to D6 were found by reading the records of route-6, and D7 on
+run route-9. Each finding below was worked through the plan and the kit's
+views, and the specification carries its fix. The test or run named
 in the last column is the one that shows the fault would be caught.
 
 .. list-table::
@@ -91,7 +91,7 @@ in the last column is the one that shows the fault would be caught.
      - Clock buffers and gates of one fast flavour, ICGx4 or stronger, the
        SRAM lead inside the 80 ps. The flavour became SLVT after D1.
      - own clock report at the slow corner, on the tree stage's estimate
-       (``make check-clock``) and on the final extraction (route-8)
+       (``make check-clock``) and on the final extraction (route-11)
    * - R11
      - Via stacks only where straps cross reached few rails, and rails in
        macro channels were fed by nothing.
@@ -170,18 +170,20 @@ in the last column is the one that shows the fault would be caught.
      - serious
      - SLVT clock-tree list; gates over 1,000 registers cloned per group of
        600; four taps for the free registers; a feeder, own feeders and delay
-       buffers place each gate and macro tap on the tree stage's estimate.
-       The ECO's threshold swaps leave clock cells alone.
-     - own clock report: 328.7 ps and 69.5 ps at the tree stage (route-7),
-       306.6 ps and 85.8 ps on the final extraction (route-8), where the skew
-       stays open
+       buffers place each gate and macro tap on the tree stage's estimate. The
+       tree builder places no dummy loads. After routing, the trim stage puts
+       delay buffers of the list ahead of macro taps that lead the latest
+       register by more than 70 ps on the extraction. The ECO's threshold
+       swaps leave clock cells alone.
+     - own clock report at the tree stage and on the final extraction
+       (route-11)
    * - D2
      - The ECO moved clock gates after routing, and its hold repair timed the
        moved pins without their new wire, so the worst hold path came out at
        +1.6 ps (route-6).
      - serious
      - No clock pin moves after routing.
-     - sign-off hold at FF (route-8: +11.5 ps)
+     - sign-off hold at FF (route-11: +8.4 ps)
    * - D3
      - The one ``pclk`` chain held 909 flops against about 597 on each
        ``clk`` chain, so it set the shift time.
@@ -204,10 +206,19 @@ in the last column is the one that shows the fault would be caught.
      - ``runs/rc_correlation.rst`` splits the error; the RC was refitted on
        route-6. The target stays open, because extracted capacitance per um
        spreads with coupling that no per-layer value carries.
-     - ``make check-rc`` (route-8: 46.7%) and ``make rc-analysis`` (route-6)
+     - ``make check-rc`` (route-11: 46.2%) and ``make rc-analysis`` (route-6)
    * - D6
      - route-5 and route-6 first failed sign-off on pending rows that had no
        failing check left under them.
      - minor
      - Pending rows are reviewed before a whole run.
-     - route-7 and route-8 sign-off
+     - route-7, route-8 and route-11 sign-off
+   * - D7
+     - Delay buffers that the ECO put ahead of a macro tap took the tap's
+       input pin off its routed net, so the ECO timed the macros' clock
+       without the tap's input wire, about 19 ps early at FF, and a
+       coefficient macro's data input came out at −3.8 ps of hold (route-9).
+     - serious
+     - The buffers go in at a trim stage of their own, which is routed and
+       extracted before the ECO.
+     - sign-off hold at FF (route-11)

@@ -103,7 +103,8 @@ these steps stops at the cap. It is held by check: ``flow/eco_vt.tcl`` prints
 the share after its swaps, and ``make check-slvt``
 (``flow/scripts/vt_share.py``) fails a final database over the value in
 ``build/tech/vt.tcl``. The share was 18.0% after synthesis (synth-1) and
-15.47% on the final database of route-6 and 16.29% on that of route-8.
+15.47% on the final database of route-6, 16.29% on that of route-8 and 16.09%
+on that of route-11.
 
 Wire RC
 -------
@@ -223,6 +224,11 @@ clock tree lies within 25 ps of sign-off's. ``make check-rc``
      - 7,268
      - 46.7%
      - 4.8 ps
+   * - route-11
+     - refitted on route-6
+     - 7,274
+     - 46.2%
+     - 3.0 ps
    * - required
      -
      -
@@ -243,7 +249,7 @@ times their extraction:
    _068873_                                               108.4     20.43      6.46   216.5
    clk_macro_2_net                                         20.5      3.61      1.41   156.3
 
-The slack half of the requirement is met (4.8 ps on route-8). The correlation work is recorded in
+The slack half of the requirement is met (3.0 ps on route-11). The correlation work is recorded in
 ``runs/rc_correlation.rst``.
 
 Stage margins
@@ -268,48 +274,48 @@ stage loses more than its margin.
      - slack, route-1 (ps)
      - lost, route-1 (ps)
      - margin (ps)
-     - slack, route-8 (ps)
-     - lost, route-8 (ps)
+     - slack, route-11 (ps)
+     - lost, route-11 (ps)
    * - placement
      - ``flow/place.tcl``
      - 24.3
      - 16.5
      - 20
      - 19.9
-     - 4.4
+     - 5.8
    * - clock tree
      - ``flow/cts.tcl``
      - −14.7
      - −22.5
      - 10
-     - 10.7
-     - −4.8
+     - 11.1
+     - −3.0
    * - global route
      - ``flow/route.tcl``
      - 15.8
      - 8.0
      - 10
-     - 10.6
-     - −4.9
+     - 13.5
+     - −0.6
    * - detailed route
      - ``flow/eco.tcl``
      - 8.2
      - 0.4
      - 10
-     - −57.0
-     - −72.5
+     - −40.8
+     - −54.9
    * - final
      -
      - 7.8
      -
      -
-     - 15.5
+     - 14.1
      -
 
-A negative loss means that the slack rose by the end. On route-8 every stage
+A negative loss means that the slack rose by the end. On route-11 every stage
 lost less than its margin, and the check passed. The detailed-route slack is
 that of the route before the ECO, which repairs on the routed extraction with
-this margin, so route-8's large gain there is the ECO's repair.
+this margin, so route-11's large gain there is the ECO's repair.
 
 Hold is repaired with fixed margins in the stages: 5 ps after the clock tree
 and at global route, and 15 ps in the ECO, because sign-off read port hold
@@ -321,7 +327,7 @@ Stages
 ------
 
 Databases are written to ``build/asrc/`` and logs to ``build/asrc/logs/``.
-The stages run on 4 threads, and routing and the ECO on 8.
+The stages run on 4 threads, and routing, the trim stage and the ECO on 8.
 
 .. list-table::
    :header-rows: 1
@@ -364,12 +370,15 @@ The stages run on 4 threads, and routing and the ECO on 8.
      - ``flow/route.tcl``
      - ``6_cts.odb``
      - ``7_1_global.odb``, ``7_route.odb``
-   * - ``eco``
-     - ``flow/extract.tcl``, ``flow/eco.tcl``, ``flow/extract.tcl`` again,
-       ``flow/eco_vt.tcl``
+   * - ``trim``
+     - ``flow/extract.tcl``, ``flow/clock_trim.tcl``, ``flow/extract.tcl``
+       again
      - ``7_route.odb``
-     - ``7_route.spef``, ``7_eco_route.odb``, ``7_eco_route.spef``,
-       ``7_eco.odb``
+     - ``7_route.spef``, ``7_trim.odb``, ``7_trim.spef``
+   * - ``eco``
+     - ``flow/eco.tcl``, ``flow/extract.tcl``, ``flow/eco_vt.tcl``
+     - ``7_trim.odb``, ``7_trim.spef``
+     - ``7_eco_route.odb``, ``7_eco_route.spef``, ``7_eco.odb``
    * - ``final``
      - ``flow/final.tcl``, once for the layout and once for each corner's
        timing model
@@ -399,8 +408,15 @@ and written only by ``make rc-fit`` and ``make margins``. A new RC file
 reruns the technology setup and every stage from placement on, and a new
 margins file every stage from placement on.
 
-The ECO target runs its four sessions in one recipe, so a change to any of
-its scripts reruns the whole ECO, fresh route included. The threshold-swap
+The trim stage times the macro clock taps on the routed extraction. A tap
+whose macros lead the latest register by more than 70 ps gets delay buffers of
+the clock-tree list ahead of its input, and the stage routes every net afresh
+from the kept guides with the trunk's wide-wire rule. With no tap to trim it
+writes the routed database unchanged. The buffers go in before the ECO because
+the ECO's hold repair would time a buffer that it inserted itself with the
+tap's long input wire missing. The ECO target runs its three sessions in one
+recipe, so a change to any of its scripts reruns the whole ECO, fresh route
+included. The threshold-swap
 step reads ``7_eco_route.odb`` and its extraction and leaves them unchanged,
 so it can be run again alone on them.
 
@@ -435,9 +451,12 @@ names changed.
    * - ``flow/eco_vt.tcl``
      - kit
      - nothing
-   * - ``flow/eco.tcl``
+   * - ``flow/clock_trim.tcl``
      - kit
      - the trunk's wide-wire rule on ``clk_root_net``
+   * - ``flow/eco.tcl``
+     - kit
+     - nothing
    * - ``flow/scan.tcl``
      - kit
      - the split into 14 chains on ``clk`` and 2 on ``pclk``

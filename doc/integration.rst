@@ -6,8 +6,8 @@ carries its own power grid up to M9 and sits under the chip's bump array,
 which feeds that grid from above. Signal pins lie on the south, west and east
 edges of the die, and the chip routes nothing across the block. Positions and
 sizes below were measured on run route-6, whose floorplan, pins and grid
-route-8 shares (the same netlist and floorplan script). Timing, clock and
-power results are those of route-8, the final layout of release 1.0. Figures
+route-11 shares (the same netlist and floorplan script). Timing, clock and
+power results are those of route-11, the final layout of release 1.1. Figures
 that rest on the SRAM macros' typical-only views are marked as estimates, and
 the last section lists them.
 
@@ -114,7 +114,7 @@ block counts from that same mean arrival, so the chip's side of each port
 budget starts at the edge of its own registers. Sign-off measures the
 arrival with a ``BUFx2_ASAP7_75t_R`` driving the clock pin.
 
-.. list-table:: Mean clock arrival at the registers, sign-off, route-8
+.. list-table:: Mean clock arrival at the registers, sign-off, route-11
    :header-rows: 1
 
    * - clock
@@ -122,20 +122,19 @@ arrival with a ``BUFx2_ASAP7_75t_R`` driving the clock pin.
      - TT
      - FF
    * - ``clk``
-     - 247.5 ps
-     - 203.5 ps
-     - 181.1 ps
+     - 246.6 ps
+     - 203.0 ps
+     - 180.8 ps
    * - ``pclk``
-     - 219.8 ps
-     - 160.2 ps
-     - 129.3 ps
+     - 218.9 ps
+     - 159.5 ps
+     - 128.8 ps
 
 The spread of the port registers around the mean arrival belongs to the
-block. It must stay within 50 ps and was 14.3 ps at SS on route-8. The block's
-own clock report read 306.6 ps of insertion to the latest register and
-85.8 ps of skew for ``clk`` at SS, against 350 and 80 ps (route-8), so the skew
-is an open item. The skew is an estimate, because its earliest sinks are SRAM
-clock pins. The hand-off Liberty also carries the tree as minimum and maximum
+block. It must stay within 50 ps and was 17.3 ps at SS on route-11. The
+block's own clock report read 305.7 ps of insertion to the latest register and
+67.2 ps of skew for ``clk`` at SS, against 350 and 80 ps (route-11). The skew
+is an estimate, because the SRAM clock pins are among its sinks. The hand-off Liberty also carries the tree as minimum and maximum
 clock tree paths.
 
 ``pclk`` has its own small tree in the south. It is asynchronous to ``clk``,
@@ -241,9 +240,9 @@ they keep the budgets of the other ports of their chain's clock. ``scan_en``
 and ``scan_mode`` are held at 0 in ``func`` and are not timed. In ``shift``
 every signal port has 0 to 4.5 ns against its clock at 10 ns.
 
-On route-8 every port budget was met in both modes at every corner. The
-block's worst setup slack, +15.5 ps (``func``, SS), lay on an internal path,
-and its worst hold slack was +11.5 ps beyond the 8 ps of uncertainty (FF).
+On route-11 every port budget was met in both modes at every corner. The
+block's worst setup slack, +14.1 ps (``func``, SS), lay on an internal path,
+and its worst hold slack was +8.4 ps beyond the 8 ps of uncertainty (FF).
 
 Power
 -----
@@ -315,15 +314,15 @@ figure on top of the power that its view gives at the workload's activity.
      - 2 mW
      - 4 mW
 
-On the testbench's workload run at TT the block drew 87.3 mW, about 125 mA
-from the supply, of which 64.7 mW went to the ten macros, 8.7 mW to the clock
-network and 1.5 mW to leakage (route-8, estimate).
+On the testbench's workload run at TT the block drew 86.6 mW, about 124 mA
+from the supply, of which 64.7 mW went to the ten macros, 8.0 mW to the clock
+network and 1.5 mW to leakage (route-11, estimate).
 
 Scan
 ----
 
 Scan is full. Every flop except the asynchronous-clear flops of the reset
-synchronizers is a scan flop, 9,845 in all on route-8. After placement the
+synchronizers is a scan flop, 9,845 in all on route-11. After placement the
 flops are stitched into sixteen chains in order of location, so that both ends
 of a chain lie near the scan pins. No chain crosses a clock domain, and no
 chain ends on a synchronizer's first stage.
@@ -341,7 +340,7 @@ chain ends on a synchronizer's first stage.
      - ``pclk``
      - 454 and 455
 
-These are route-8's chains, traced by the scan shift simulation. Route-6 was
+These are route-11's chains, traced by the scan shift simulation. Route-6 was
 stitched as fifteen ``clk`` chains of 595 or 596 flops and one ``pclk`` chain
 of 909. With the longest chain at 639 flops, 3.8% over the mean of 615.3, one
 load takes 639 shift cycles, 6.39 us at 100 MHz. The scan flop has only an inverting output, so each flop
@@ -416,7 +415,7 @@ mode's constraints on the final layout and its extraction at one corner, as
 sign-off does, and writes them out with every port delay as a number: the
 budget plus the clock arrival, at that corner, of the register that sign-off
 takes as nearest the mean arrival, early for ``-min`` and late for ``-max``.
-The numbers therefore belong to the final layout of route-8 and to no other.
+The numbers therefore belong to the final layout of route-11 and to no other.
 The files keep sign-off's driving cell on every input. The timing models are
 written from a copy of the ``func`` constraints without a driving cell on the
 clock ports, because such a cell is counted into every arc of the model.
@@ -435,8 +434,8 @@ estimates:
   and the macros' input hold, which sets the lead of the SRAM clocks,
 * the load of the macro pins on the nets that drive them, the clock pins
   included,
-* the macro power, and with it the workload power (87.3 mW, route-8) and the
-  static drop (1.97% on VDD and 1.91% on VSS, route-8).
+* the macro power, and with it the workload power (86.6 mW, route-11) and the
+  static drop (1.96% on VDD and 1.85% on VSS, route-11).
 
 No port arc of the hand-off timing models passes through a macro, because
 every port is registered beside its pin.

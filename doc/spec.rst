@@ -591,8 +591,15 @@ its pin. The SRAM lead lets the macros' 50 ps input hold need few hold buffers,
 and it is part of the 80 ps skew budget. Facing macros share one tap buffer
 beside their clock pins.
 
-No clock pin moves after the tree stage, and the ECO's threshold swaps leave
-every clock cell in its flavour.
+The tree builder places no dummy loads, so every tree cell is a buffer of the
+clock-tree list. The tree stage balances on an estimate, and on route-8's
+extraction the ring and state macros came out up to 86 ps ahead of the latest
+register. After routing, the trim stage therefore reads the arrivals on the
+extraction at SS, and a macro tap whose macros lead the latest register by more
+than 70 ps gets one delay buffer of the list ahead of its input for every
+24 ps. The 10 ps left of the skew limit cover the ECO's new route. No register
+or gate clock pin moves after the tree stage, and the ECO's threshold swaps
+leave every clock cell in its flavour.
 
 Power
 -----

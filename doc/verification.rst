@@ -443,9 +443,9 @@ netlists from three random starts and from all ones. On route-1 every run but
 ``fill_late`` passed. ``fill_late`` failed from every start on both netlists,
 because the ring macros were never cleared and a window moved back by a change
 of ``LAG`` read words from before the reset. The ring clear after ``rst_n`` and
-the ring fill of the preamble came from that run. On route-8 every one of the
-twelve runs, ``clip_reset`` and ``fill_late`` among them, passed on the
-synthesized netlist and on the final netlist of release 1.0 (``gatesim``, 24 of
+the ring fill of the preamble came from that run. On route-8 and on route-11
+every one of the twelve runs, ``clip_reset`` and ``fill_late`` among them,
+passed on the synthesized netlist and on the final netlist (``gatesim``, 24 of
 24 items).
 
 Two scripts of the project run in Icarus on gate-level netlists with the kit's
@@ -458,8 +458,8 @@ race the data:
   and shifts a pseudo-random sequence 64 bits longer than the longest chain
   through all 16 chains at once in shift mode. It passed on the scan, placed,
   clock tree and final databases of route-1 (chains of 596, 597 and 909 flops,
-  973 shift cycles) and on the final database of route-8 (14 chains of 638 or
-  639 flops and two of 454 and 455, 703 shift cycles). It failed as it should on a database with one SI pin cut
+  973 shift cycles) and on the final databases of route-8 and route-11 (14
+  chains of 638 or 639 flops and two of 454 and 455, 703 shift cycles). It failed as it should on a database with one SI pin cut
   and on a netlist with one chain link tied to 0.
 - ``make check-reset`` and ``make check-reset-final`` run both clocks at a
   ratio that is not whole, hold each reset for 40 ns, and read APB registers
@@ -467,5 +467,5 @@ race the data:
   ``apb_pready``, ``apb_pslverr``, ``irq``) is unknown from the cycle the
   interface gives, and ``m_data`` and ``m_stream`` are known whenever
   ``m_valid`` is high. It passed on the synthesized netlist and on the final
-  netlists of route-1 and route-8, and failed as it should on a netlist whose ``apb_pslverr``
+  netlists of route-1, route-8 and route-11, and failed as it should on a netlist whose ``apb_pslverr``
   flop had lost its reset.

@@ -156,10 +156,40 @@ standard-cell area, macros aside (the macros add 19,902 um²).
      - 0 router, deck passed
      - 74,140 placed
      - 10,357
+   * - route-9
+     - final stage, route-7 with delay buffers put in by the ECO
+     - +15.5 (flow)
+     - 0
+     - −3.8 ps (flow)
+     - 0
+     - 0 router
+     - not recorded
+     - not recorded
+   * - route-10
+     - sign-off of slack, clocks and electrical, route-7 with the trim stage
+       of 3bbe6d6
+     - +18.4 (sign-off)
+     - 0
+     - +6.5 ps (sign-off)
+     - 0
+     - 0 router
+     - not recorded
+     - not recorded
+   * - route-11
+     - sign-off from an empty build at 3bbe6d6
+     - +14.1 (sign-off)
+     - 0
+     - +8.4 ps (sign-off)
+     - 0
+     - 0 router, deck passed
+     - 73,932 placed
+     - 10,321
 
 The records of these runs are in ``synthesis.rst``, ``placement.rst`` and
 ``clock_tree.rst``, ``route.rst``, ``power_grid.rst`` and ``signoff.rst``. Every clock tree
 run up to cts-E missed the insertion and skew limits on its own; route-6 met them once the
 ECO had balanced the branches on the routed extraction. Tree cts-M meets them at the tree
-stage (``clock_tree.rst``), and route-7 and route-8 are built on it (``route.rst``). The
+stage (``clock_tree.rst``), and route-7 and route-8 are built on it (``route.rst``). Route-11,
+with tree cts-O and the trim stage, is the first run from an empty build folder that meets
+every limit except the RC correlation. The
 testbench and mutant runs are recorded in ``verification.rst``.

@@ -249,6 +249,11 @@ scan split with that RC.
      - 378.4
      - 85.8
      - 333.1
+   * - cts-O
+     - cts-M without the tree builder's dummy loads
+     - 330.0
+     - 69.8
+     - 293.2
 
 SLVT cells took about 55 ps off every path (cts-G), and the clones took the
 FIR branch from 456 to about 340 ps mean, but the trunk end still carried all
@@ -262,3 +267,12 @@ and they read 269 to 304 ps (cts-M). A global route of cts-K read 346.1 ps and
 On route-8's final extraction it read 306.6 ps of insertion and 85.8 ps of
 skew (``route.rst``): the branches balanced on the estimate drift apart once
 routed, by up to 26 ps for the far FIR gates.
+
+cts-O bars the tree builder's dummy loads. cts-M had 218 of them, inverters and
+buffers that drive nothing, taken from every flavour (187 SLVT, 15 LVT, 16 RVT
+on route-8's final database), so its tree was not confined to the clock-tree
+list. Without them the estimate moves by 1.3 ps of insertion and 0.3 ps of
+skew, and the tree holds only BUFx12f, BUFx16f and BUFx24 SLVT cells. cts-O is
+the tree of ``flow/cts.tcl`` from commit 3bbe6d6 on. It was first built on
+route-7's placement, and route-11, from an empty build folder, gave the same
+tree and routed database byte for byte (``route.rst``).

@@ -54,6 +54,10 @@ extracted capacitance per um.
      - route-8
      - 7,268
      - 46.7%
+   * - fitted again on route-6's final database
+     - route-11
+     - 7,274
+     - 46.2%
    * - bound, routed length per layer
      - route-1
      - not recorded
@@ -225,6 +229,8 @@ taken into the flow for its clock figure, which the tree stage's estimate
 needs (``clock_tree.rst``), and route-8 ran on it. There the capacitance figure
 read 46.7% of 7,268 nets, below the 48.0% that the refit gave on route-6's own
 nets, and the post-CTS gap 4.8 ps (10.7 ps after the tree against 15.5 ps at
+sign-off). Route-11, from an empty build folder with the trim stage, read 46.2% of 7,274
+nets and a gap of 3.0 ps (11.1 ps after the tree against 14.1 ps at
 sign-off).
 
 Meeting 90% needs an estimate with a term for each net's neighbours, which

@@ -656,3 +656,209 @@ share and the stage margins were caught. The clock report and the RC
 correlation fail on the clean copy, because the skew and RC targets are open,
 so their faults show nothing until those targets are met.
 
+
+Run route-9
+-----------
+
+Run route-9 is route-7's build with the ECO and every later stage run again on
+a working copy of the ECO that put delay buffers of the clock-tree list ahead
+of each macro tap whose macros led the latest register by more than 70 ps, one
+for every 12 ps. On the routed extraction the ECO read:
+
+.. code-block:: text
+
+   latest register clock arrival: 298.9 ps
+   clk_macro_4: macros 79.9 ps ahead of the latest register, 1 delay buffers
+   clk_macro_3: macros 85.8 ps ahead of the latest register, 2 delay buffers
+   clk_macro_0: macros 74.0 ps ahead of the latest register, 1 delay buffers
+
+On the final extraction the own clock report read 307.9 ps of insertion and
+63.7 ps of skew, both met. Each buffer added 24 to 29 ps, not 12, so the ring
+macros of ``clk_macro_3`` came out 1 to 5 ps after the register mean. The
+threshold-swap step then read hold at −3.8 ps at FF:
+
+.. code-block:: text
+
+   routed eco: setup -5.1 ps, hold -3.8 ps, slew 21, capacitance 0, fanout 0
+                             184.9 ^ g_coef[0].u_coef.u_macro/clk (fakeram7_256x256)
+                       50.0  234.9   library hold time
+                              -3.8   slack (VIOLATED)
+
+The ECO had repaired hold with 15 ps of margin, but it inserted the buffers in
+the same session, after reading the extraction. The tap's input pin then left
+its routed net, the net lost its extracted parasitics, and the ECO timed the
+macros' clock without the tap's long input wire, about 19 ps early at FF. The
+fix is a stage of its own between the route and the ECO (``flow/clock_trim.tcl``,
+commit 3bbe6d6). It puts the buffers in, one for every 24 ps, routes every net
+afresh and is extracted before the ECO, so that the ECO's hold repair sees the
+buffers with their wires. Sign-off was not run on route-9.
+
+Run route-10
+------------
+
+Run route-10 is route-7's build with the trim stage of commit 3bbe6d6 and
+every later stage run again. The trim stage read the same leads as route-9 and
+put one buffer ahead of each of ``clk_macro_0``, ``clk_macro_3`` and
+``clk_macro_4``. Its fresh route took 18 minutes and ended with no marker. The
+ECO then read the buffers with their wires:
+
+.. code-block:: text
+
+   routed worst slack: setup -58.2 ps, hold -7.3 ps
+   [INFO RSZ-0032] Inserted 2596 hold buffers.
+   routed eco: setup 12.8 ps, hold 6.5 ps, slew 27, capacitance 0, fanout 0
+
+The database holds 3,305 hold buffers of all stages against route-8's 3,035,
+and 443 of them lie within three cells of a macro input, against 191, so most
+of the difference serves the inputs of the delayed macros. On the final extraction the own clock report read
+306.4 ps of insertion and 63.4 ps of skew, with every macro between 1 ps after
+and 21 ps ahead of the register mean.
+
+``signoff run --only slack,clocks,electrical`` on route-10's final database
+passed all three:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 247 s
+   PASS  slack        39 of 39 items passed, 248 s
+   PASS  clocks       16 of 16 items passed, 483 s
+   figures: period_ns=1 setup_slack_ns=0.018387 hold_slack_ns=0.006484
+
+Setup is +18.4 ps and hold +6.5 ps at FF beyond the 8 ps hold margin, port
+skew 14.3 ps and clock slew 56.6 ps at TT. The other checks were not run on
+route-10, because its tree still held route-7's dummy loads.
+
+Run route-11
+------------
+
+Run route-11 is one ``make signoff`` from an empty build folder at commit
+3bbe6d6, with tree cts-O (no dummy loads) and the trim stage. It took 2 hours
+37 minutes, with other runs on the machine. Its placement, tree and routed
+database are byte for byte those that the same scripts gave on route-7's
+build, so the stages repeat exactly. The route ended with route-7's six
+rect-only markers on ``clk_root_net``, which the trim stage's fresh route
+cleared. The trim stage read:
+
+.. code-block:: text
+
+   latest register clock arrival: 304.2 ps
+   clk_macro_4: macros 77.9 ps ahead of the latest register, 1 delay buffers
+   clk_macro_3: macros 84.0 ps ahead of the latest register, 1 delay buffers
+   clk_macro_0: macros 64.4 ps ahead of the latest register, 0 delay buffers
+
+The ECO started from −45.2 ps of setup and −4.6 ps of hold, put in 81 repair
+buffers, ``clk_far_0`` beside the four ``pclk`` reset synchronizers and 2,316
+hold buffers, and its fresh route ended with no marker. The threshold-swap
+step left setup at +14.1 ps and hold at +8.4 ps with 14 swaps. Sign-off:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 838 s
+   PASS  ir           2 of 2 items passed, 1245 s
+   PASS  clocks       16 of 16 items passed, 1335 s
+           pass slew/func/TT: 59.491 ps (at most 60), g_track[6].u_track.decay_in[3]$_DFF_P_/CLK; 0 of 9855 pins over
+   PASS  drc          3 of 3 items passed, 1679 s
+   SIGNOFF PASS asrc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own script passed except the RC correlation:
+
+.. code-block:: text
+
+   clk insertion 305.7 ps (limit 350), skew 67.2 ps (limit 80), register mean 266.5 ps
+   ok   16 chains, the longest (639 flops) 3.8% over the mean of 615.3
+   SLVT share 16.09% is within the cap of 32%
+   SCAN SHIFT PASS  16 chains, 703 shift cycles
+   RESET XPROP PASS  end at 3052.414 ns (3052 clk, 306 pclk cycles)
+   global route capacitance within 10% of extraction: 46.2 % of 7274 nets over 20 um (at least 90 %)
+   gap: 3.0 ps (at most 25 ps)
+   stage margins: pass
+
+The reset run passed on the synthesized and on the final netlist. On the
+extraction every macro lies 11 to 25 ps ahead of the register mean, and the
+latest register is in the far FIR gate's branch at 305.7 ps, as on route-8.
+The worst paths are in ``route-11_paths.txt`` and the report excerpts in
+``route-11_reports.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-6
+     - route-11
+     - limit
+   * - setup, func, SS
+     - +19.8 ps
+     - +14.1 ps, ``coef_access_addr[8]`` to ``coef_access_wdata[0]``
+     - 0
+   * - hold, FF, beyond 8 ps
+     - +1.6 ps
+     - +8.4 ps, scan path into ``u_host.u_event.event_sync[84]/SI``
+     - 0
+   * - clk insertion (own, SS), tree stage and final
+     - 480.6 ps, 347.7 ps
+     - 330.0 ps, 305.7 ps
+     - 350 ps
+   * - clk skew (own, SS), tree stage and final
+     - 146.5 ps, 67.8 ps
+     - 69.8 ps, 67.2 ps
+     - 80 ps
+   * - port skew, clk, SS
+     - 26.3 ps
+     - 17.3 ps
+     - 50 ps
+   * - clock slew, TT
+     - 54.2 ps
+     - 59.5 ps
+     - 60 ps
+   * - static IR drop, VDD and VSS
+     - 2.31% worst rail
+     - 1.96%, 1.85%
+     - 2.5%
+   * - SLVT share (own)
+     - 15.47%
+     - 16.09%
+     - 32%
+   * - clock buffers by flavour
+     - LVT tree, 134 SLVT and 2 RVT after the ECO's swaps
+     - 426 SLVT of the list (5 BUFx12f, 34 BUFx16f, 384 BUFx24, 3 BUFx4), no
+       dummy load
+     - clock-tree list
+   * - clock pins moved after routing
+     - 2 gates
+     - none; two delay buffers ahead of macro taps
+     - none
+   * - longest scan chain
+     - 909 flops (``pclk``)
+     - 639 flops, 3.8% over the mean
+     - 10% over the mean
+   * - RC correlation, post-CTS gap
+     - 47.7% of 7,084 nets, 9.2 ps
+     - 46.2% of 7,274 nets, 3.0 ps
+     - 90%, 25 ps
+   * - power, TT, workload
+     - 85.6 mW
+     - 86.6 mW
+     - none
+   * - placed cells, cell area
+     - 75,088, 10,449 um²
+     - 73,932, 10,321 um²
+     - 100,000 cells
+
+The clock slew at TT is 0.5 ps inside its limit, at the same register as on
+route-8. Hold is 3.1 ps tighter than route-8's, on a scan path between two
+``pclk`` registers. The RC correlation stays open (``rc_correlation.rst``).
+Route-8's record gave its dummy loads as 12; its final database held 218, 31 of
+them LVT or RVT.
+
+``signoff run --release`` on route-11's build took 36 minutes and gave:
+
+.. code-block:: text
+
+   ERROR faults       6 of 7 items passed, 384 s
+           error rc_signal_cap: the command fails without the fault: net length um global fF extr. fF error %
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL asrc (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels
+
+Every other check passed as in the plain run. The clock report's planted
+fault is caught now that the clean design meets skew. The RC correlation's
+fault cannot be judged while that script fails on the clean design.

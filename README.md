@@ -10,50 +10,47 @@ named `asrc`, with its registers behind APB on an asynchronous 100 MHz clock.
 
 ![routed layout](runs/asrc_route.png)
 
-The picture shows the final layout of run route-8: the SRAM macros (blue) with
+The picture shows the final layout of run route-11: the SRAM macros (blue) with
 the ring column on the west edge, the coefficient pairs along the north edge
 and the state macros on the east edge, the standard cells (green), the clock
 tree (orange) and the trunk from the southwest clock pin (red).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is built from commit 6fecb1d, and the commits after it change only
-documents and records. Its figures come from run route-8. Its build folder
-began empty at commit e4793d1 (run route-7), and the ECO and every later stage
-ran again at commit 6fecb1d, which changed only the ECO script. The stages
-before the ECO have the same inputs at both commits and repeat exactly at their
-fixed thread counts, but route-8 is not one `make signoff` from an empty
-folder. `signoff run` gave SIGNOFF PASS (28 checks passed, 6 not applicable),
-and `signoff run --release` gave SIGNOFF FAIL: 29 checks passed, and the
-faults check caught 5 of its 7 planted faults, while the other two, for the
-clock report and the RC correlation, could not be judged because both scripts
-already fail on the clean design. The block is **not signed off**: the
-RC correlation and the clock skew of the own clock report are missed and stay
-open in `signoff/pending`. The records are in runs/route.rst, the worst paths
-in runs/route-8_paths.txt, and the report excerpts in runs/route-8_reports.txt.
+Release 1.1 is built from commit 3bbe6d6, and the commits after it change only
+documents, records and the figure in `signoff/pending`. Its figures come from
+run route-11, one `make signoff` from an empty build folder at that commit.
+`signoff run` gave SIGNOFF PASS (28 checks passed, 6 not applicable), and
+every own script passed except the RC correlation. `signoff run --release` on
+the same build gave SIGNOFF FAIL: 29 checks passed, and the faults check caught
+6 of its 7 planted faults, while the RC correlation's fault could not be judged
+because that script already fails on the clean design. The block is therefore
+**not signed off**: the RC correlation misses its target and stays open in
+`signoff/pending`. The records are in runs/route.rst, the worst paths in
+runs/route-11_paths.txt, and the report excerpts in runs/route-11_reports.txt.
 
-| target | required | measured (route-8) | source |
+| target | required | measured (route-11) | source |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | met, +15.5 ps in `func`, +229 ps in `shift` | sign-off |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | met, +14.1 ps in `func`, +210 ps in `shift` | sign-off |
 | APB clock | 100 MHz, asynchronous | met | sign-off |
 | scan shift | 100 MHz | met; all 16 chains shift in simulation, longest 639 flops (3.8% over the mean) | sign-off, scan script |
-| hold | 8 ps at FF | met, +11.5 ps beyond it | sign-off |
-| port budgets | 450 ps streams in, 500 ps strobes, 400 ps out, 4.5 ns APB | met; port registers within 14.3 ps of the mean clock arrival (50 ps) | sign-off |
-| clock insertion | 350 ps at SS | 306.6 ps, met (328.7 ps at the tree stage) | clock script |
-| clock skew | 80 ps at SS | 85.8 ps, **missed** (69.5 ps at the tree stage) | clock script |
-| clock slew | 60 ps at TT | 58.1 ps | sign-off |
-| SLVT share | at most 32% of instances | 16.29% | SLVT script |
-| outline | rectangle 1:1 to 1.3:1, 52% at the first floorplan, die at most 57,125 um² | 251.86 × 226.80 um die (57,121 um²), core 1.11:1 at 51.8%; 55.3% routed | floorplan script, sign-off |
+| hold | 8 ps at FF | met, +8.4 ps beyond it | sign-off |
+| port budgets | 450 ps streams in, 500 ps strobes, 400 ps out, 4.5 ns APB | met; port registers within 17.3 ps of the mean clock arrival (50 ps) | sign-off |
+| clock insertion | 350 ps at SS | 305.7 ps (330.0 ps at the tree stage) | clock script |
+| clock skew | 80 ps at SS | 67.2 ps (69.8 ps at the tree stage) | clock script |
+| clock slew | 60 ps at TT | 59.5 ps | sign-off |
+| SLVT share | at most 32% of instances | 16.09% | SLVT script |
+| outline | rectangle 1:1 to 1.3:1, 52% at the first floorplan, die at most 57,125 um² | 251.86 × 226.80 um die (57,121 um²), core 1.11:1 at 51.8%; 55.2% routed | floorplan script, sign-off |
 | layers | M1 to M7 signal, M8 and M9 power | held; no router marker | sign-off routing |
-| static IR drop | 2.5% per rail | 1.97% on VDD, 1.91% on VSS | sign-off |
+| static IR drop | 2.5% per rail | 1.96% on VDD, 1.85% on VSS | sign-off |
 | DRC, LVS | no class of error beyond a stock block's | met | sign-off |
-| power | none stated | 87.3 mW at TT on the workload, 64.7 mW of it in the macros (estimate) | sign-off |
+| power | none stated | 86.6 mW at TT on the workload, 64.7 mW of it in the macros (estimate) | sign-off |
 | throughput | at most 64 FIR cycles per sample | 64.000 | bench workload |
-| size | 100,000 cells planned ceiling | 70,580 cells after synthesis, 74,140 placed | sign-off |
+| size | 100,000 cells planned ceiling | 70,580 cells after synthesis, 73,932 placed | sign-off |
 | mutants | 26 of 30 over all, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off |
 | coverage | 90% of lines and branches | 100% of lines and of branches | sign-off |
-| RC correlation | 90% of nets over 20 um within 10% of extraction | 46.7% of 7,268 nets, **missed** | RC script |
-| post-CTS slack against sign-off | within 25 ps | 4.8 ps | RC script |
+| RC correlation | 90% of nets over 20 um within 10% of extraction | 46.2% of 7,274 nets, **missed** | RC script |
+| post-CTS slack against sign-off | within 25 ps | 3.0 ps | RC script |
 | stage margins | checked against the final run | pass | margins script |
 
 ## Status
@@ -63,35 +60,34 @@ review table; the bit-exact model; the full RTL at size; the testbench with
 twelve runs, among them `clip_reset` for the FIR and half-band clips and the
 snapshot reads at each reset; mutants and coverage in CI; both SDCs; the
 technology setup, synthesis, floorplan, power grid, scan, placement, clock
-tree, routing, ECO and final stages; the hand-off views with one stand-alone
-SDC for each mode and corner. On route-8 every check of `signoff run` passed in both modes at every corner, among them setup, hold, port skew, clock slew, gate-level runs of all twelve bench runs, equivalence, the RTL match, crossings, placement, macros, grid, IR drop, power, DRC, LVS and the constraint checks. The own scripts for
-clock insertion, scan shift, the four-state reset runs, the SLVT share, the
-floorplan and scan targets and the stage margins pass. The clock tree meets
-insertion and skew at its own stage, with SLVT cells throughout, and the ECO
-moves no clock pin and swaps no clock cell (doc/spec.rst, Clocking).
+tree, routing, clock trim, ECO and final stages; the hand-off views with one
+stand-alone SDC for each mode and corner. On route-11, built from an empty
+folder, every check of `signoff run` passed in both modes at every corner,
+among them setup, hold, port skew, clock slew, gate-level runs of all twelve
+bench runs, equivalence, the RTL match, crossings, placement, macros, grid, IR
+drop, power, DRC, LVS and the constraint checks. The own scripts for clock
+insertion and skew, scan shift, the four-state reset runs, the SLVT share, the
+floorplan and scan targets and the stage margins pass. Every tree cell is an
+SLVT buffer or gate of the clock-tree list, with no dummy load. After routing
+the trim stage put one delay buffer ahead of each of two SRAM clock taps, and
+the ECO moves no clock pin and swaps no clock cell (doc/spec.rst, Clocking).
 
 Open, in `signoff/pending` with its figure:
 
-- RC correlation, 46.7% of 7,268 nets against 90%. The global route's lengths and layers
-  alone put 89.5% of the nets within 10%; the spread lies in the extracted
-  capacitance per um, which follows each wire's coupling to its neighbours and
-  which no per-layer value carries (runs/rc_correlation.rst). Three different
-  attempts missed it.
-- Clock skew of the own report on the final extraction, 85.8 ps against 80 ps
-  (insertion 306.6 ps, met). At the tree stage the estimate read 69.5 ps. On
-  the extraction the cloned FIR gates' branches come 5 to 26 ps after the free
-  registers' mean, the latest register at 306.6 ps, and two ring macros lead
-  it by 47 ps, at 220.8 ps. A delay buffer ahead of the ring tap and an
-  estimate of the branch feeders' routed wires at the tree stage are the next
-  steps; they were not run.
+- RC correlation, 46.2% of 7,274 nets against 90%. The global route's lengths
+  and layers alone put 89.5% of the nets within 10%; the spread lies in the
+  extracted capacitance per um, which follows each wire's coupling to its
+  neighbours and which no per-layer value carries (runs/rc_correlation.rst).
+  Three different attempts missed it. Its planted fault in the release run
+  cannot be judged until the clean design passes.
 
 Known weaknesses:
 
-- The ECO adds 2,326 hold buffers (route-6: 5), most of them on scan-in pins,
-  because neighbouring flops of a chain now sit on different tree branches.
-  The chain order does not yet follow the tree.
-- The tree builder's 12 dummy loads (inverters that drive nothing, 3 LVT and
-  9 RVT) lie outside the SLVT clock-tree list.
+- The ECO adds 2,316 hold buffers (route-6: 5), most of them on scan-in pins,
+  because neighbouring flops of a chain sit on different tree branches. The
+  chain order does not yet follow the tree.
+- Clock slew at TT is 59.5 ps against 60 ps, and hold at FF 8.4 ps beyond its
+  margin, so both have little room left.
 - The exact clip levels of the FIR and half-band are not observable at the
   ports, and a coefficient set with every tap of two summed phases at −32,768
   would overflow the 28-bit FIR accumulators; no run loads one
@@ -107,7 +103,7 @@ because the netlist's registers could not be matched to the RTL. At that
 commit synthesis gives 70,590 cells with 8,652 um² of cell area, the macros
 cover 19,902 um², and 52% utilization gives a core of 247.54 by 222.48 um and a
 die of 251.86 by 226.80 um (57,121 um²), which the locked limits hold as the
-goal on `die_area_um2` (met on route-8). Later RTL changes need a reason from a report, a review or a
+goal on `die_area_um2` (met on route-11). Later RTL changes need a reason from a report, a review or a
 failing test.
 
 The block is flat, so there is no hierarchy to time flat.
@@ -133,14 +129,15 @@ measured on the layout.
 `make signoff` rebuilds the block from the checkout to GDS, writes the hand-off
 views, runs `signoff run` in both modes at every corner and then the project's
 own scripts, which stand in for what the command does not measure. It took
-about two hours on 8 threads for run route-7. Only SIGNOFF PASS
+2 hours 37 minutes on 8 threads for run route-11, with other runs on the
+machine. Only SIGNOFF PASS
 from that command, with every own script passing, signs the block off.
 
 | command | result |
 |---|---|
 | `make synth` | synthesized netlist in `build/synth/` |
 | `make place` | floorplan, power grid, scan and placement in `build/asrc/` |
-| `make cts`, `make route`, `make eco`, `make final` | clock tree, routing, ECO on the routed database, fill, extraction and GDS |
+| `make cts`, `make route`, `make trim`, `make eco`, `make final` | clock tree, routing, delay buffers ahead of early SRAM clock taps, ECO on the routed database, fill, extraction and GDS |
 | `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in `build/handoff/` |
 | `make signoff` | all of the above, the sign-off command and the own scripts |
 | `make checks` | the own scripts: clock insertion and skew, floorplan and scan targets, SLVT share, scan shift and four-state reset simulations, RC correlation and stage margins |

@@ -16,7 +16,7 @@ export NETLIST
 export SDC
 
 .PHONY: all synth tech floorplan pdn scan place cts route trim eco final views signoff checks check-clock check-clock-final \
-  check-floorplan-final check-slvt check-scan check-reset check-reset-final check-rc check-margins \
+  check-floorplan-final check-slvt check-scan check-reset check-reset-final check-rc check-margins check-slews \
   rc-fit rc-analysis margins image ci ci-flow check-floorplan clean-flow FORCE
 all: place
 
@@ -57,7 +57,7 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/pdn.hash
 	$(OPENROAD) -log $(BUILD)/logs/3_pdn.log flow/pdn.tcl
 pdn: $(BUILD)/3_pdn.odb
 
-$(STAMPS)/scan.hash: FORCE flow/scan.tcl flow/scripts/netlist_walk.tcl $(BUILD)/3_pdn.odb
+$(STAMPS)/scan.hash: FORCE flow/scan.tcl flow/scripts/scan_stitch.tcl flow/scripts/netlist_walk.tcl $(BUILD)/3_pdn.odb
 	$(stamp)
 $(BUILD)/4_scan.odb: $(STAMPS)/scan.hash
 	$(OPENROAD) -log $(BUILD)/logs/4_scan.log flow/scan.tcl
@@ -70,10 +70,12 @@ $(BUILD)/5_place.odb: $(STAMPS)/place.hash
 place: $(BUILD)/5_place.odb
 
 # clock tree, routing and final
-$(STAMPS)/cts.hash: FORCE flow/cts.tcl flow/scripts/clock_branches.tcl flow/stage_margins.tcl $(BUILD)/5_place.odb $(SDC) $(TECH_FILES)
+$(STAMPS)/cts.hash: FORCE flow/cts.tcl flow/clock_slew_tt.tcl flow/scripts/clock_branches.tcl flow/scripts/scan_stitch.tcl \
+  flow/scripts/netlist_walk.tcl flow/stage_margins.tcl $(BUILD)/5_place.odb $(SDC) $(TECH_FILES)
 	$(stamp)
 $(BUILD)/6_cts.odb: $(STAMPS)/cts.hash
 	$(OPENROAD) -log $(BUILD)/logs/6_cts.log flow/cts.tcl
+	$(OPENROAD) -log $(BUILD)/logs/6_cts_slew_tt.log flow/clock_slew_tt.tcl
 cts: $(BUILD)/6_cts.odb
 
 $(STAMPS)/route.hash: FORCE flow/route.tcl flow/stage_margins.tcl $(BUILD)/6_cts.odb $(SDC) $(TECH_FILES)
@@ -84,7 +86,7 @@ route: $(BUILD)/7_route.odb
 
 # delay buffers ahead of early macro taps, timed on the routed extraction and routed again before
 # the eco, whose hold repair then sees them with their wires
-$(STAMPS)/trim.hash: FORCE flow/clock_trim.tcl flow/scripts/clock_branches.tcl flow/extract.tcl \
+$(STAMPS)/trim.hash: FORCE flow/clock_trim.tcl flow/scripts/routed_session.tcl flow/scripts/clock_branches.tcl flow/extract.tcl \
   $(BUILD)/7_route.odb $(SDC) $(TECH_FILES)
 	$(stamp)
 $(BUILD)/7_trim.odb: $(STAMPS)/trim.hash
@@ -95,7 +97,7 @@ trim: $(BUILD)/7_trim.odb
 
 # eco on the trimmed database and its extraction, then threshold swaps on the new route's
 # extraction, which keep every pin and wire in place
-$(STAMPS)/eco.hash: FORCE flow/eco.tcl flow/eco_vt.tcl flow/stage_margins.tcl flow/extract.tcl \
+$(STAMPS)/eco.hash: FORCE flow/eco.tcl flow/scripts/routed_session.tcl flow/eco_vt.tcl flow/stage_margins.tcl flow/extract.tcl \
   $(BUILD)/7_trim.odb $(SDC) $(TECH_FILES)
 	$(stamp)
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.hash
@@ -139,13 +141,16 @@ views: $(BUILD)/8_final.odb
 	ls -l $(HANDOFF)
 
 # sign-off: the command in both modes at every corner, then the project's own scripts, each of which
-# runs even when an earlier one fails, so one run gives every verdict
+# runs even when an earlier one fails, so one run gives every verdict; the target then fails when the
+# command's verdict was FAIL (exit 1) or ERROR (exit 2), or when an own script failed
 signoff: views
-	signoff run signoff/asrc.toml -j 8 --record --out build/signoff/asrc || true
-	$(MAKE) -k checks
+	@verdict=0; signoff run signoff/asrc.toml -j 8 --record --out build/signoff/asrc || verdict=$$?; \
+	checks=0; $(MAKE) -k checks || checks=$$?; \
+	if [ $$verdict -ne 0 ]; then echo "make signoff: signoff run exited $$verdict (FAIL or ERROR)"; exit $$verdict; fi; \
+	if [ $$checks -ne 0 ]; then echo "make signoff: an own script failed"; exit $$checks; fi
 
 checks: check-clock-final check-floorplan-final check-slvt check-scan check-reset check-reset-final check-rc \
-  check-margins
+  check-margins check-slews
 
 # per-layer rc fitted to the extraction of the routed database, and setup margins per stage from the
 # slack shifts of a run; both write committed files under flow/
@@ -173,6 +178,10 @@ check-reset: $(NETLIST)
 	CHECK_DIR=build/checks/reset python3 flow/scripts/gate_sim.py reset
 check-reset-final: $(BUILD)/8_final.odb
 	ODB=$< CHECK_DIR=build/checks/reset_final python3 flow/scripts/gate_sim.py reset
+
+# tie nets' fanout and slew, and the switching macro inputs' slews against their views' range, at SS
+check-slews: $(BUILD)/8_final.odb
+	ODB=$< SPEF=$(BUILD)/8_final_slow.spef $(OPENROAD) -log $(BUILD)/logs/pin_slews.log flow/scripts/pin_slews.tcl
 
 check-floorplan-final: $(BUILD)/8_final.odb
 	ODB=$(BUILD)/8_final.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan_8.log flow/scripts/check_floorplan.tcl

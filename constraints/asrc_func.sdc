@@ -24,6 +24,10 @@ set_case_analysis 0 [get_ports scan_mode]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# the design's maximum transition, the standard cells' characterized limit, on every pin, so that
+# sign-off judges the macro inputs too, whose views state no limit of their own
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set apb_clock [at_mean_arrival pclk]

@@ -395,6 +395,64 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# scan chains along the tree
+# the scan stage orders its chains on a quick placement, so that neighbours in a chain hung on
+# different branches of this tree, and route-11's eco put about 2,300 hold buffers on scan-in pins;
+# each domain's flops are now taken in a depth-first walk of its tree, so that a hop crosses from
+# one branch to another only where the walk moves on to the next leaf net, and cut into fourteen
+# clk chains and two pclk chains of equal length
+source flow/scripts/scan_stitch.tcl
+proc scan_hold_risk {label} {
+  set risk 0
+  set worst Inf
+  foreach inst [$::block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set slack [get_property [get_pins [$inst getName]/SI] slack_min]
+      if {$slack ne "" && $slack < 15.0} {
+        incr risk
+      }
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  puts [format "scan-in pins under 15 ps of hold slack %s: %d, worst %.1f ps" $label $risk $worst]
+}
+scan_hold_risk "in the scan stage's order"
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+  }
+}
+set domain [scan_domains $scan_flops]
+set first_stage [first_stages $scan_flops $domain]
+set chains {}
+foreach {root count} {clk 14 pclk 2} {
+  set x 0
+  set y 0
+  set order [tree_walk [[$block findBTerm $root] getNet] x y]
+  set expected [llength [lsearch -all -exact [dict values $domain] $root]]
+  if {[llength $order] != $expected || [llength [lsort -unique $order]] != $expected} {
+    error "the walk of the $root tree found [llength $order] scan flops, not $expected"
+  }
+  set order [settle_synchronizers $order $first_stage]
+  lappend chains {*}[cut_chains $order $count $first_stage]
+}
+set index 0
+foreach chain $chains {
+  set leaves [lsort -unique [lmap flop $chain {[[$flop findITerm CLK] getNet] getName}]]
+  puts [format "chain %2d: %4d flops on %d leaf nets, %s" $index [llength $chain] [llength $leaves] \
+    [dict get $domain [lindex $chain 0]]]
+  incr index
+}
+restitch $chains
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+estimate_parasitics -placement
+scan_hold_risk "in the tree's order"
+
 # repair, with hold at the fast corner
 source flow/stage_margins.tcl
 repair_timing -setup -setup_margin $setup_margin(cts)

@@ -1,18 +1,6 @@
 set_thread_count 8
-suppress_message STA 1212
-suppress_message STA 1111
-source $::env(TECH_DIR)/corners.tcl
-read_db $::env(BUILD_DIR)/7_trim.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source $::env(TECH_DIR)/dont_use.tcl
-source $::env(TECH_DIR)/layers.tcl
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.2
-source $::env(TECH_DIR)/wire_rc.tcl
-source $::env(TECH_DIR)/cells.tcl
+set routed_db $::env(BUILD_DIR)/7_trim.odb
+source flow/scripts/routed_session.tcl
 unset_case_analysis [get_ports scan_en]
 
 # verilog keeps instances and nets in one name space, so a net named like an instance is renamed

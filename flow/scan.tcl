@@ -40,34 +40,10 @@ global_connect
 global_placement -density 0.6
 detailed_placement
 
-# walk back through buffers, inverters and clock gates
-source flow/scripts/netlist_walk.tcl
-
-# clock domain of each flop
-set domain [dict create]
-foreach flop $scan_flops {
-  set root [clock_root [[$flop findITerm CLK] getNet]]
-  if {$root ni {clk pclk}} {
-    error "[$flop getName] is clocked from '$root', not from clk or pclk"
-  }
-  dict set domain $flop $root
-}
-
-# flops that take data from the other clock, which includes every synchronizer's first stage,
-# with the flop each one feeds
-set first_stage [dict create]
-foreach flop $scan_flops {
-  set upstream [source_flop [[$flop findITerm D] getNet]]
-  if {$upstream ne "" && [dict exists $domain $upstream] && [dict get $domain $upstream] ne [dict get $domain $flop]} {
-    dict set first_stage $flop ""
-  }
-}
-foreach flop $scan_flops {
-  set upstream [source_flop [[$flop findITerm D] getNet]]
-  if {$upstream ne "" && [dict exists $first_stage $upstream]} {
-    dict set first_stage $upstream $flop
-  }
-}
+# clock domain of each flop, and the synchronizers' first stages
+source flow/scripts/scan_stitch.tcl
+set domain [scan_domains $scan_flops]
+set first_stage [first_stages $scan_flops $domain]
 puts "synchronizer first stages: [dict size $first_stage]"
 
 # order by location
@@ -90,30 +66,6 @@ proc strips {flops count} {
   return $result
 }
 
-# a synchronizer's first stage goes straight ahead of its second stage, so its output drives
-# nothing outside the synchronizer, and no chain ends on one
-proc settle_synchronizers {chain} {
-  global first_stage
-  set order {}
-  foreach flop $chain {
-    if {![dict exists $first_stage $flop]} {
-      lappend order $flop
-    }
-  }
-  foreach flop $chain {
-    if {[dict exists $first_stage $flop]} {
-      set second [dict get $first_stage $flop]
-      set at [lsearch -exact $order $second]
-      if {$at < 0} {
-        set order [linsert $order 0 $flop]
-      } else {
-        set order [linsert $order $at $flop]
-      }
-    }
-  }
-  return $order
-}
-
 set core_flops {}
 set apb_flops {}
 dict for {flop root} $domain {
@@ -124,8 +76,8 @@ dict for {flop root} $domain {
   }
 }
 # fourteen clk chains and two pclk chains keep the longest chain near the mean of all sixteen
-set chains [lmap strip [strips $core_flops 14] {settle_synchronizers [serpentine $strip]}]
-lappend chains {*}[lmap strip [strips $apb_flops 2] {settle_synchronizers [serpentine $strip]}]
+set chains [lmap strip [strips $core_flops 14] {settle_synchronizers [serpentine $strip] $first_stage}]
+lappend chains {*}[lmap strip [strips $apb_flops 2] {settle_synchronizers [serpentine $strip] $first_stage}]
 
 # stitch
 # SDFH has only QN, so every stage inverts and the tester sees alternate bits flipped

@@ -1,11 +1,4 @@
-set_thread_count 4
-suppress_message STA 1212
-suppress_message STA 1111
-source $::env(TECH_DIR)/corners.tcl
-read_db $::env(ODB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source $::env(TECH_DIR)/wire_rc.tcl
+source flow/scripts/check_session.tcl
 set_propagated_clock [all_clocks]
 
 # extracted parasitics when given, else the placement estimate

@@ -23,10 +23,13 @@ chformal -remove
 delete t:\$print
 opt -purge
 
-# flops keep their register's name, for equivalence and the crossing list
+# flops keep their register's name, for equivalence and the crossing list: each flop takes the
+# name of the register bit that it drives, without the cell type as suffix, which goes to the wire
+# instead, so that the RTL match pairs registers by name alone (route-11's whole run paired 4 of the
+# netlist's registers with none of the RTL's, and the check alone on the same build paired them all)
 # (Tcl's own rename hides the Yosys command)
 splitnets
-yosys rename -wire t:\$_*DFF*
+yosys rename -wire -move-to-cell t:\$_*DFF*
 
 # mapping
 techmap -map $::env(LATCH_MAP_FILE)

@@ -17,7 +17,7 @@ export SDC
 
 .PHONY: all synth tech floorplan pdn scan place cts route trim eco final views signoff checks check-clock check-clock-final \
   check-floorplan-final check-slvt check-scan check-reset check-reset-final check-rc check-margins check-slews \
-  rc-fit rc-analysis margins image ci ci-flow check-floorplan clean-flow FORCE
+  rc-fit rc-analysis margins image ci ci-flow check-floorplan clean-flow hold-buffers integration-figures FORCE
 all: place
 
 # each stage depends on a stamp that holds the hashes of its inputs, rewritten only when a hash
@@ -178,6 +178,13 @@ check-reset: $(NETLIST)
 	CHECK_DIR=build/checks/reset python3 flow/scripts/gate_sim.py reset
 check-reset-final: $(BUILD)/8_final.odb
 	ODB=$< CHECK_DIR=build/checks/reset_final python3 flow/scripts/gate_sim.py reset
+
+# hold buffers of each stage, by the class of pin that each reaches, and the integration notes' figures
+hold-buffers: $(BUILD)/8_final.odb
+	openroad -no_init -no_splash -exit flow/scripts/hold_buffers.tcl
+integration-figures: $(BUILD)/8_final.odb
+	ODB=$< LEF=$(BUILD)/8_final.lef SPEF=$(BUILD)/8_final_slow.spef $(OPENROAD) \
+	  -log $(BUILD)/logs/integration_figures.log flow/scripts/integration_figures.tcl
 
 # tie nets' fanout and slew, and the switching macro inputs' slews against their views' range, at SS
 check-slews: $(BUILD)/8_final.odb

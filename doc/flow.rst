@@ -355,7 +355,7 @@ The stages run on 4 threads, and routing, the trim stage and the ECO on 8.
      - ``2_floorplan.odb``
      - ``3_pdn.odb``
    * - ``scan``
-     - ``flow/scan.tcl``
+     - ``flow/scan.tcl``, ``flow/scripts/scan_stitch.tcl``
      - ``3_pdn.odb``
      - ``4_scan.odb``
    * - ``place``
@@ -363,7 +363,8 @@ The stages run on 4 threads, and routing, the trim stage and the ECO on 8.
      - ``4_scan.odb``
      - ``5_place.odb``
    * - ``cts``
-     - ``flow/cts.tcl``
+     - ``flow/cts.tcl`` (with ``flow/scripts/scan_stitch.tcl``), then
+       ``flow/clock_slew_tt.tcl``
      - ``5_place.odb``
      - ``6_cts.odb``
    * - ``route``
@@ -372,7 +373,8 @@ The stages run on 4 threads, and routing, the trim stage and the ECO on 8.
      - ``7_1_global.odb``, ``7_route.odb``
    * - ``trim``
      - ``flow/extract.tcl``, ``flow/clock_trim.tcl``, ``flow/extract.tcl``
-       again
+       again; the trim stage and the ECO open their session with
+       ``flow/scripts/routed_session.tcl``
      - ``7_route.odb``
      - ``7_route.spef``, ``7_trim.odb``, ``7_trim.spef``
    * - ``eco``
@@ -420,6 +422,49 @@ included. The threshold-swap
 step reads ``7_eco_route.odb`` and its extraction and leaves them unchanged,
 so it can be run again alone on them.
 
+Scan order, ties and port buffers
+---------------------------------
+
+The scan stage stitches a first order on a quick placement, in strips of
+equal flop count, so that placement and the tree stage see complete chains.
+Once the tree is built, ``flow/cts.tcl`` stitches the chains again
+(``flow/scripts/scan_stitch.tcl``): each clock's scan flops are taken in a
+depth-first walk of its tree through the buffers, inverters and clock gates,
+which keeps the flops of one leaf net together and visits the loads of each
+net nearest first, and the walk is cut into fourteen ``clk`` chains and two
+``pclk`` chains of equal length. A hop between two leaf nets then comes only
+where the walk moves on, so far fewer scan-in pins see two branches' skew as
+a hold check. A synchronizer's first stage stands straight ahead of its second
+stage, and no cut falls between them. The restitch keeps each chain's ports
+and port buffers and removes the buffers that the old order left without a
+load.
+
+Synthesis leaves one tie cell for each constant. After global placement,
+``flow/place.tcl`` cuts each tie net in halves along its longer side until a
+part holds at most 12 pins within 10 um, and gives each part its own tie cell
+at its centre, so no tie net spans macros. The same step moves each port
+buffer that the placer left more than 20 um from its pin back to the pin, and
+repair then buffers the net behind it, because with the design's maximum
+transition in the constraints a far output buffer leaves the port's slew over
+320 ps.
+
+Clock slew at TT
+----------------
+
+Sign-off judges clock slew at the register and macro clock pins at TT, against
+60 ps. ``flow/clock_slew_tt.tcl`` runs at the end of the tree stage in a
+session that holds only the typical views, the cells' and the macros' TT
+Liberty, which the technology setup names as the slow corner's list with SS
+read as TT. It estimates the wires as the tree stage does and takes each clock
+net whose sinks read over 55 ps: a driver that is not yet the largest buffer
+of the clock-tree list gets the next size, and otherwise the register pins
+over 55 ps get a buffer of the list beside them, one for each group within
+30 um. Macro clock pins only take a larger tap buffer, because their lead is
+set by the tap. The aim leaves 3 ps to the limit and 2 ps for the routed
+wires. The tree's inner nets are not judged there, because the estimate reads
+their long trunk and feeder wires, routed wide on M6 and M7, far slower than
+they come out.
+
 Kit and block
 -------------
 
@@ -457,9 +502,13 @@ names changed.
    * - ``flow/eco.tcl``
      - kit
      - nothing
-   * - ``flow/scan.tcl``
+   * - ``flow/scan.tcl``, ``flow/scripts/scan_stitch.tcl``
      - kit
-     - the split into 14 chains on ``clk`` and 2 on ``pclk``
+     - the split into 14 chains on ``clk`` and 2 on ``pclk`` (in
+       ``flow/cts.tcl`` as well)
+   * - ``flow/clock_slew_tt.tcl``
+     - kit
+     - the 55 ps aim and the 60 ps limit of the block's requirements
    * - ``flow/tech.tcl``
      - kit
      - the three SRAM names of ``corners.tcl``
@@ -488,6 +537,7 @@ names changed.
      - chip
      - the chip's bump pattern
    * - ``flow/scripts/check_floorplan.tcl``, ``clock_report.tcl``,
-       ``scan_chains.tcl``, ``gate_sim.py``
+       ``scan_chains.tcl``, ``gate_sim.py``, ``pin_slews.tcl``,
+       ``integration_figures.tcl``
      - block
      - the targets and benches that they check

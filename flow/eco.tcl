@@ -70,6 +70,7 @@ puts "nets with registers over 65 um from their clock driver: [dict size $far_si
 # one repair round on the routed wires, only where something fails or hold is within its margin
 # sign-off read port hold paths up to 10 ps worse than this view on route-1, so hold keeps 15 ps here
 set hold_margin 15
+set scan_hold_margin 10
 # no clock pin moves here, because the hold repair below reads a moved pin without its new wire
 if {$setup < 0 || $hold < $hold_margin * 1e-12 || $electrical > 0 || [llength $marker_nets] || \
   [dict size $far_sinks]} {
@@ -137,8 +138,17 @@ if {$setup < 0 || $hold < $hold_margin * 1e-12 || $electrical > 0 || [llength $m
 
   source flow/stage_margins.tcl
   repair_timing -setup -setup_margin $setup_margin(detailed_route)
+  # scan-in pins are repaired to 10 ps: on route-12's routed extraction 851 of the 9,415 scan hops
+  # within one leaf net sat at 10 to 15 ps of hold slack at FF, beyond the 8 ps of uncertainty, and
+  # the 15 ps margin, set for the port paths that sign-off read worse than this view, put 1,022 hold
+  # buffers on them; the rest keep 15 ps, and the scan-in pins are kept out of that round by a false
+  # path of this session only, which is taken off again before their own round
+  set scan_in_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "name == SI"]
   unset_dont_use $hold_buffers
+  set_false_path -hold -to $scan_in_pins
   repair_timing -hold -hold_margin $hold_margin
+  unset_path_exceptions -hold -to $scan_in_pins
+  repair_timing -hold -hold_margin $scan_hold_margin
   set_dont_use $hold_buffers
 
   # route-2's 2,341 hold buffers cost 4.2 ps of setup in the FIR window, so setup is repaired again

@@ -17,6 +17,22 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {double($value) / $::dbu}] }
 
+# a register named like a port takes a suffix
+# synthesis names each flop after its register, so the output register of m_data[62] became an
+# instance m_data[62] beside the port net m_data[62]; a parasitics reader then takes the net's nodes
+# (m_data[62]:12) for pins of that instance, and on route-12 sign-off found 101 port nets without
+# their parasitics
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set name [string map {[ \\[ ] \\]} [$bterm getName]]
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst rename "${name}_reg"
+    incr renamed
+  }
+}
+puts "instances named like a port, renamed with _reg: $renamed"
+
 # macros by role
 proc macros_of {master_name} {
   set found {}

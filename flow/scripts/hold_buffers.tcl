@@ -1,8 +1,9 @@
 # hold buffers by stage and by endpoint class
 # reads the databases of the tree stage, the global route, the trim stage and the final stage, takes
 # as a stage's hold buffers the hold* cells that its database holds and the one before it does not,
-# and sorts each by what its output reaches through further buffers on the final database: a scan-in
-# pin, an output port, or a functional pin (a register's data or other pin, or a macro input)
+# and sorts each on the final database: a port path when its input comes from an input port or its
+# output reaches an output port through buffers, else a scan-in path when its output reaches a scan-in
+# pin, else a functional path (a register's data or other pin, or a macro input)
 set build_dir $::env(BUILD_DIR)
 set stages {
   cts 6_cts.odb
@@ -60,6 +61,21 @@ proc endpoint_class {net depth} {
   }
   return $classes
 }
+# a buffer whose input comes from an input port through buffers and inverters serves a port path
+proc from_port {net depth} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && $depth < 16} {
+        return [from_port [[$inst findITerm A] getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return 0
+}
 puts [format "%-13s %6s %8s %11s %6s" stage buffers scan_in functional ports]
 set total 0
 foreach {stage file} $stages {
@@ -74,6 +90,9 @@ foreach {stage file} $stages {
     }
     incr present
     set classes [lsort -unique [endpoint_class [[$inst findITerm Y] getNet] 0]]
+    if {[from_port [[$inst findITerm A] getNet] 0]} {
+      lappend classes port
+    }
     # a buffer that reaches several classes counts once, in the first of port, functional, scan-in
     foreach class {port functional scan_in} {
       if {$class in $classes} {

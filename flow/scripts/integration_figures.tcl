@@ -77,7 +77,7 @@ foreach bterm [$block getBTerms] {
         [$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" : "inside"}]
       set along [expr {$edge in {south north} ? [um $x] : [um $y]}]
       dict set pins [$bterm getName] [list $edge [[$box getTechLayer] getName] $along \
-        [format "%.0fx%.0f nm" [expr {1000 * [um [$box dx]]}] [expr {1000 * [um [$box dy]]}]]]
+        [format "%.0fx%.0f nm" [expr {1000 * [um [$box getDX]]}] [expr {1000 * [um [$box getDY]]}]]]
     }
   }
 }
@@ -121,9 +121,12 @@ foreach name {VDD VSS} {
   set ys {}
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
-      if {[[$box getTechLayer] getName] eq "M9" && [$box dy] > [$box dx]} {
+      if {[$box isVia]} {
+        continue
+      }
+      if {[[$box getTechLayer] getName] eq "M9" && [$box getDY] > [$box getDX]} {
         lappend xs [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-        lappend widths [format %.3f [um [$box dx]]]
+        lappend widths [format %.3f [um [$box getDX]]]
         lappend ys [um [$box yMin]] [um [$box yMax]]
       }
     }
@@ -138,7 +141,7 @@ foreach name {VDD VSS} {
     [tcl::mathfunc::max {*}$ys] [lindex $xs 0] [expr {[lindex $xs 0] - [lindex $widths 0] / 2.0}]]
 }
 
-# clock trunk: root buffer to trunk end, its routed length, and the clock's arrival at the trunk end's
+# clock trunk: root buffer to trunk end, their distance, and the clock's arrival at the trunk end's
 # output at SS on the final extraction
 set root [$block findInst clk_root]
 set end [$block findInst clk_core]
@@ -148,14 +151,11 @@ if {$root eq "NULL" || $end eq "NULL"} {
 lassign [$root getLocation] x0 y0
 lassign [$end getLocation] x1 y1
 set net [[$root findITerm Y] getNet]
-set length 0
-set wire [$net getWire]
-if {$wire eq "NULL"} {
+if {[$net getWire] eq "NULL"} {
   error "the trunk net [$net getName] has no routed wire"
 }
-set length [um [odb::dbWire_getLength $wire]]
-puts [format "trunk: clk_root at (%.1f, %.1f), clk_core at (%.1f, %.1f) um, %.1f um apart; routed net %s %.1f um" \
-  [um $x0] [um $y0] [um $x1] [um $y1] [expr {[um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]}] [$net getName] $length]
+puts [format "trunk: clk_root at (%.1f, %.1f), clk_core at (%.1f, %.1f) um, %.1f um apart along the axes (net %s, routed)" \
+  [um $x0] [um $y0] [um $x1] [um $y1] [expr {[um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]}] [$net getName]]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 if {![file exists $::env(SPEF)]} {
@@ -163,6 +163,7 @@ if {![file exists $::env(SPEF)]} {
 }
 read_spef -corner slow $::env(SPEF)
 source flow/scripts/clock_branches.tcl
+sta::worst_slack_cmd max
 puts [format "trunk end clk_core/Y: clock arrival %.1f ps at SS" [gate_arrival [$end findITerm Y]]]
 
 # scan chains, walked from each scan-in port to the next SI pin or scan-out port, through buffers

@@ -50,8 +50,8 @@ def run(odb, parasitics, report):
 
 def figures(path):
     """Launch clock arrival, capture clock arrival, data path delay and slack, in ps."""
-    launch = path["source_clock_path"][-1]["arrival"] if path["source_clock_path"] else 0.0
-    capture = path["target_clock_path"][-1]["arrival"] if path["target_clock_path"] else 0.0
+    launch = path["source_clock_path"][-1]["arrival"] if path.get("source_clock_path") else 0.0
+    capture = path["target_clock_path"][-1]["arrival"] if path.get("target_clock_path") else 0.0
     return {"launch": launch * 1e12, "capture": capture * 1e12,
             "data": (path["data_arrival_time"] - launch) * 1e12, "slack": path["slack"] * 1e12}
 
@@ -66,15 +66,15 @@ def main():
                  "-endpoint_path_count 1 -format json > {out}")
     pins = " ".join(escaped(path["endpoint"]) for path in routed)
     # one report for each endpoint, appended to one file and read back object by object
-    report = ("file delete {out}\nforeach pin [list " + pins + "] {{\n"
-              "  report_checks -corner slow -path_delay max -to [get_pins $pin] -format json >> {out}\n}}")
+    report = ("file delete @OUT@\nforeach pin [list " + pins + "] {\n"
+              "  report_checks -corner slow -path_delay max -to [get_pins $pin] -format json >> @OUT@\n}")
     with tempfile.TemporaryDirectory() as folder:
         out = os.path.join(folder, "paths.json")
         script = os.path.join(folder, "session.tcl")
         with open(script, "w") as file:
             file.write(SESSION.format(tech=TECH, odb=f"{BUILD}/7_1_global.odb", sdc=SDC,
                                       parasitics="estimate_parasitics -global_routing",
-                                      report=report.format(out=out)))
+                                      report=report.replace("@OUT@", out)))
         result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script],
                                 capture_output=True, text=True)
         if result.returncode != 0 or not os.path.exists(out):
@@ -90,7 +90,16 @@ def main():
         if at >= len(text):
             break
         checks, at = decoder.raw_decode(text, at)
-        global_paths.append(checks["checks"][0] if checks["checks"] else None)
+        global_paths.append(checks["checks"])
+    # report_checks gives one path for each path group: the one from the routed path's startpoint
+    # is kept, or else the worst
+    for index, path in enumerate(routed):
+        if index >= len(global_paths):
+            break
+        candidates = global_paths[index]
+        same = [check for check in candidates if check["startpoint"] == path["startpoint"]]
+        pool = same or candidates
+        global_paths[index] = min(pool, key=lambda check: check["slack"]) if pool else None
     if len(global_paths) != len(routed):
         sys.exit(f"{len(routed)} routed endpoints but {len(global_paths)} global-route reports")
 
@@ -102,6 +111,10 @@ def main():
         earlier = figures(before)
         rows.append((path["startpoint"], path["endpoint"], earlier, after))
 
+    # the report gives each path group in turn, so the rows are sorted by the routed slack, and the
+    # summary is taken over the worst COUNT of them
+    rows.sort(key=lambda row: row[3]["slack"])
+    rows = rows[:COUNT]
     print(f"{len(rows)} worst setup endpoints of the detailed route at SS, against the global route")
     print(f"{'slack GR':>9} {'slack DR':>9} {'change':>8} {'launch':>8} {'capture':>8} {'data':>8}  "
           "endpoint (from startpoint)")

@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements and the locked limits before any
 design work, by reviewers who had no part in it. A second reading of the plan
 added the cases C1 to C6, and the first gate-level runs of sign-off added C7.
-The cases D1 to D6 were found by reading the records of route-6, and D7 on
-run route-9. Each finding below was worked through the plan and the kit's
+The cases D1 to D6 were found by reading the records of route-6, D7 on
+run route-9, D8 to D10 on a clean rebuild of release 1.1, and D11 and D12 on
+run route-12. Each finding below was worked through the plan and the kit's
 views, and the specification carries its fix. The test or run named
 in the last column is the one that shows the fault would be caught.
 
@@ -222,3 +223,49 @@ in the last column is the one that shows the fault would be caught.
      - The buffers go in at a trim stage of their own, which is routed and
        extracted before the ECO.
      - sign-off hold at FF (route-11)
+   * - D8
+     - One tie-low cell from synthesis drove 201 pins of both state macros,
+       and its net read 414.5 ps of slew at SS against the macros' 227 ps
+       characterized range. Sign-off passed it, because the SDC set no maximum
+       transition and the macro pins carry none.
+     - serious
+     - Each tie net is cut into parts of at most 12 pins within 10 um, each
+       with its own tie cell (``flow/place.tcl``), and both SDCs set the
+       design's 320 ps maximum transition.
+     - ``make check-slews`` (``flow/scripts/pin_slews.tcl``), seen failing on
+       the scan-stage database; sign-off electrical (route-12)
+   * - D9
+     - Chains ordered by location crossed clock-tree branches at nearly every
+       hop, and route-11's ECO put 2,316 hold buffers on the block, nearly
+       all on scan-in pins.
+     - minor
+     - The tree stage stitches the chains again along a depth-first walk of
+       each clock tree (``flow/scripts/scan_stitch.tcl``); the ECO repairs
+       scan-in pins to 10 ps of hold and the rest to 15 ps.
+     - ``make hold-buffers`` (route-12, route-13); scan shift simulation
+   * - D10
+     - ``make signoff`` ran ``signoff run`` with ``|| true``, so a FAIL or
+       ERROR verdict left the exit status at zero whenever the own scripts
+       passed.
+     - serious
+     - The target keeps running the own scripts and then exits with the
+       command's status when that was not zero.
+     - route-12's ``make signoff`` exited 1 on its FAIL verdict
+   * - D11
+     - With each flop named exactly after its register, the output registers
+       took the names of their ports (``m_data[62]``), and sign-off's
+       parasitics reader took the port nets' nodes for pins of those
+       instances: 101 port nets had no parasitics (route-12).
+     - serious
+     - The floorplan stage gives a register named like a port the suffix
+       ``_reg``.
+     - sign-off parasitics (route-13)
+   * - D12
+     - The detailed route lost up to 107 ps of setup against the global route
+       on long data wires (``coef_access_addr[8]`` to ``coef_access_wdata``,
+       ``div_done`` to ``u_divider``), which only the ECO won back.
+     - minor
+     - Open: the global route's repair reads those wires' capacitance about a
+       third low (``runs/rc_correlation.rst``); its remedy is listed in
+       ``doc/flow.rst`` (Stage margins).
+     - ``flow/scripts/stage_paths.py`` (route-12)

@@ -255,71 +255,104 @@ The slack half of the requirement is met (3.0 ps on route-11). The correlation w
 Stage margins
 -------------
 
-Each stage repairs setup with a margin from ``flow/stage_margins.tcl``. The
-margin is the worst setup slack that the stage lost by the final database on
-route-1, rounded up to 5 ps, with 10 ps at least. ``make margins``
-(``flow/scripts/stage_margins.tcl``) measures each stage's worst slack at the
-slow corner in a session of its own, with the ``func`` constraints and the
-parasitics of that stage: the placement estimate after placement and the
-clock tree, the global-route estimate after global routing, and extraction
-after detailed routing and at the end. It then writes the file.
-``make check-margins`` measures a later run the same way and fails when a
-stage loses more than its margin.
+Each stage repairs setup with a margin from ``flow/stage_margins.tcl``.
+``make margins`` (``flow/scripts/stage_margins.tcl``) measures each stage's
+worst slack at the slow corner in a session of its own, with the ``func``
+constraints and the parasitics of that stage: the placement estimate after
+placement and the clock tree, the global-route estimate after global routing,
+and extraction after detailed routing and at the end. A stage's margin is the
+slack that it loses by the final database, rounded up to 5 ps, with 10 ps at
+least, and the script writes the file. Given ``SLACKS`` and ``SLACKS_FROM``,
+it takes a recorded run's slacks instead. ``make check-margins`` measures a
+later run the same way and fails when a stage loses more than its margin.
+
+The margins in use were derived from route-11's slacks, the first run with the
+present tree and trim stage (commit 96dbaed). Placement fell from 20 ps
+(route-1) to 10 ps, and the others stayed at 10 ps. Route-12 was built with
+them and checked against them:
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - used by
-     - slack, route-1 (ps)
-     - lost, route-1 (ps)
-     - margin (ps)
      - slack, route-11 (ps)
      - lost, route-11 (ps)
+     - margin (ps)
+     - slack, route-12 (ps)
+     - lost, route-12 (ps)
    * - placement
      - ``flow/place.tcl``
-     - 24.3
-     - 16.5
-     - 20
      - 19.9
      - 5.8
+     - 10
+     - 9.4
+     - −1.0
    * - clock tree
      - ``flow/cts.tcl``
-     - −14.7
-     - −22.5
-     - 10
      - 11.1
      - −3.0
+     - 10
+     - 11.0
+     - 0.6
    * - global route
      - ``flow/route.tcl``
-     - 15.8
-     - 8.0
-     - 10
      - 13.5
      - −0.6
+     - 10
+     - 10.1
+     - −0.3
    * - detailed route
      - ``flow/eco.tcl``
-     - 8.2
-     - 0.4
-     - 10
      - −40.8
      - −54.9
+     - 10
+     - −67.8
+     - −78.2
    * - final
-     -
-     - 7.8
-     -
      -
      - 14.1
      -
+     -
+     - 10.4
+     -
 
-A negative loss means that the slack rose by the end. On route-11 every stage
-lost less than its margin, and the check passed. The detailed-route slack is
-that of the route before the ECO, which repairs on the routed extraction with
-this margin, so route-11's large gain there is the ECO's repair.
+A negative loss means that the slack rose by the end. The detailed-route slack
+is that of the route before the trim stage and the ECO, and the ECO repairs on
+the routed extraction with its margin, so the final slack comes out near that
+margin (route-12: 10.4 ps against 10 ps). On route-12 the detailed route lost
+78 ps against the global route. ``flow/scripts/stage_paths.py`` lays the loss
+to the data wires: over the 200 worst routed endpoints the launch and capture
+clocks both arrive 8 to 11 ps earlier, and the data paths take 16 ps longer on
+average and 45 to 107 ps longer on the worst, where a small gate drives a long
+wire whose extracted capacitance lies about a third above the global route's
+estimate (``runs/route.rst``, route-12). The clock tree and the trim stage are
+not the cause. The part that belongs to an earlier stage is the global
+route's repair, which sizes and buffers those wires on the low estimate. It is
+still open: the next step is to repair at global route with the wire
+capacitance raised on long nets, or with a setup margin there equal to the
+loss that extraction shows, judged at global route against the routed worst
+paths.
+
+What a new block built with this flow must keep:
+
+- after placement and after the clock tree, 10 ps of setup on the placement
+  estimate, because neither stage lost more than 5.8 ps by the end on
+  route-11 or route-12, and 10 ps is the rule's floor;
+- after global route, 10 ps of setup on the global-route estimate, and the
+  knowledge that the detailed route will read long data wires 50 to 100 ps
+  slower until the ECO repairs them: a block with no ECO needs that much
+  margin at global route;
+- after the ECO, its 10 ps margin at SS, which sign-off then reads within
+  1 ps (route-12: 10.4 ps);
+- hold margins as below.
 
 Hold is repaired with fixed margins in the stages: 5 ps after the clock tree
-and at global route, and 15 ps in the ECO, because sign-off read port hold
-paths up to 10 ps worse than the flow's own view on route-1. Slew and
+and at global route, and in the ECO 15 ps, because sign-off read port hold
+paths up to 10 ps worse than the flow's own view on route-1, except on scan-in
+pins, which take 10 ps (commit e1e45e8), because on route-12 the 15 ps margin
+put 1,022 hold buffers on scan hops within one leaf net that already met
+sign-off's hold. Slew and
 capacitance are repaired with 10% margin, and the threshold-swap step moves
 drivers above 95% of the 320 ps slew limit to SLVT.
 

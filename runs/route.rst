@@ -862,3 +862,106 @@ them LVT or RVT.
 Every other check passed as in the plain run. The clock report's planted
 fault is caught now that the clean design meets skew. The RC correlation's
 fault cannot be judged while that script fails on the clean design.
+
+Run route-12
+------------
+
+Run route-12 is one ``make signoff`` from an empty build folder at commit
+96dbaed (flow of release 1.2 as first written: chains stitched along the
+tree, tie cells split, the design's 320 ps maximum transition in both SDCs,
+port buffers moved to their pins, flops named exactly after their registers,
+the TT clock slew step, placement margin 10 ps). The flow took 2 hours 2
+minutes from 19:37 to the start of sign-off, and sign-off 38 minutes, on a
+machine with no other run but short script tests.
+
+Scan order and hold buffers. On the tree stage's estimate the scan stage's
+order left 1,775 scan-in pins under 15 ps of hold slack at FF (worst
+−38.4 ps), and the tree's order 303 (worst −24.2 ps). The hold buffers by
+stage and by the pins that they serve (``make hold-buffers``):
+
+.. code-block:: text
+
+   stage         buffers  scan_in  functional  ports
+   cts              259        8         179     72
+   global_route      71        4          13     54
+   trim               0        0           0      0
+   eco             1303     1022         261     20
+   hold buffers in the final database: 1633
+
+On the trim stage's extraction at FF, 9,415 of the 9,817 traced scan hops stay
+within one leaf net, and 854 of those sit at 10 to 15 ps of hold slack beyond
+the 8 ps of uncertainty; of the 402 hops between leaf nets, 160 sit under
+15 ps. The ECO repairs hold to 15 ps, so the order was no longer the limit:
+its margin, set on route-1 for port paths that sign-off read up to 10 ps worse
+than the flow, put 1,022 buffers on scan hops that already met sign-off's
+hold. Commit e1e45e8 repairs the scan-in pins to 10 ps and the rest to 15 ps
+(route-13).
+
+Clock slew at TT. The tree stage's TT step read 83.1 ps at the ``pclk`` reset
+synchronizers (73 um from their leaf buffer) and 74.2 ps on one ``clk`` leaf,
+put seven buffers beside those registers (``clk_slew_0`` to ``clk_slew_6``)
+and took ``clk_macro_4`` from BUFx12f to BUFx24. It ended at 55.0 ps on the
+registers and 62.5 ps at a state macro's clock pin on its estimate. Sign-off
+read 48.8 ps at TT (route-11: 59.5 ps), and the ECO found no register over
+65 um from its clock driver.
+
+Tie cells and macro inputs (``make check-slews``, SS):
+
+.. code-block:: text
+
+   tie cells: 31; largest fanout 12 pins (_129576__15); worst slew on a tie net 8.0 ps at g_state\[1\].u_state.u_macro/wd_in[122]
+   macro inputs: 1953 switching, 201 on tie nets; the worst switching slews at SS against 227 ps:
+      196.4 ps  g_ring\[1\].u_ring.u_macro/addr_in[0]
+   tie nets and macro input slews: pass
+
+The trim stage read the latest register at 302.8 ps and put one delay buffer
+each ahead of ``clk_macro_3`` (82.5 ps ahead) and ``clk_macro_4`` (76.6 ps).
+The ECO started from −67.6 ps of setup and −5.0 ps of hold, and the
+threshold-swap step left +10.4 ps of setup and +10.4 ps of hold.
+
+Sign-off gave ``SIGNOFF FAIL asrc (not signed off): 25 passed; failed: power,
+ir, parasitics``:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 785 s
+           fail SS: 101 of 73787 loaded nets have no or partial parasitics (unrouted or open?): m_data[62], m_stream[4], m_stream[3], m_stream[2], m_stream[1] and 96 more
+   ERROR power        0 of 1 items passed, 1362 s
+           error run: the parasitics do not fit the layout (pin m_data[15]:6 not found); see /var/cache/soursop/r12/signoff/asrc/power/power.log
+   ERROR ir           0 of 1 items passed, 1362 s
+   PASS  rtl          7 of 7 items passed, 1496 s
+   figures: ... cell_area_um2=10199 ... setup_slack_ns=0.010442 hold_slack_ns=0.010395 ...
+
+The cause: synthesis now names each flop after its register, so each output
+register took its port's name (instance ``m_data[62]`` beside the port net
+``m_data[62]``), and the parasitics reader took the port nets' nodes
+(``m_data[62]:6``) for pins of those instances. Commit e1e45e8 gives the
+101 registers named like a port the suffix ``_reg`` at the floorplan.
+``make signoff`` then ended with ``make signoff: signoff run exited 1 (FAIL
+or ERROR)`` and ``make: *** [Makefile:147: signoff] Error 1``, after running
+every own script: clock 306.5 ps insertion and 68.9 ps skew, chains 3.8% over
+the mean, SLVT 16.54%, scan shift and both reset runs passing, RC 47.7% of
+7,076 nets (FAIL) with a post-CTS gap of 0.6 ps, stage margins passing.
+
+Global route against detailed route. ``flow/scripts/stage_paths.py`` times
+the 200 worst setup endpoints of the routed extraction (before trim and ECO)
+on the global route's estimate as well:
+
+.. code-block:: text
+
+    slack GR  slack DR   change   launch  capture     data  endpoint (from startpoint)
+        39.0     -67.9   -106.8     -1.9     -2.6    106.9  coef_access_wdata[21]/D (from coef_access_addr[8]/QN)
+        37.5     -52.4    -89.9     -1.9     -1.8     90.9  coef_access_wdata[37]/D (from coef_access_addr[8]/QN)
+        16.4     -27.7    -44.1    -14.1    -12.5     46.1  u_divider.numerator[21]/D (from g_track[6].u_track.div_done/QN)
+   mean change of slack over the 200 endpoints: -17.9 ps
+   mean change of launch over the 200 endpoints: -7.5 ps
+   mean change of capture over the 200 endpoints: -10.5 ps
+   mean change of data over the 200 endpoints: +15.6 ps
+
+The loss lies in the data wires, not the clock: launch and capture move
+together, and the worst paths gain 45 to 107 ps of data delay. On
+``coef_access_addr[8]`` to ``coef_access_wdata[21]`` an AO22x1 drives one
+long wire, which the global route estimated at 16.9 fF (262 ps of slew) and
+extraction reads at 25.1 fF (396 ps). The stage slacks (``make
+check-margins``) were place 9.4, tree 11.0, global route 10.1, detailed route
+−67.8 and final 10.4 ps.

@@ -15,6 +15,22 @@ the ring column on the west edge, the coefficient pairs along the north edge
 and the state macros on the east edge, the standard cells (green), the clock
 tree (orange) and the trunk from the southwest clock pin (red).
 
+## Release 1.2 (in progress)
+
+Release 1.2 changes the flow only (the RTL and the testbench are frozen): the
+tree stage stitches the scan chains again along each clock tree, each tie net
+is split into parts of at most 12 pins with their own tie cells, both SDCs set
+the design's 320 ps maximum transition, port buffers stand at their pins,
+synthesis names each flop after its register, the tree stage judges clock
+slew at TT, the ECO repairs scan-in pins to 10 ps of hold and the rest to
+15 ps, and `make signoff` fails on a FAIL or ERROR verdict. Run route-12, one
+`make signoff` from an empty build at 96dbaed, gave SIGNOFF FAIL on
+parasitics, power and IR: its output registers carried their ports' names,
+which hid 101 port nets' parasitics from sign-off (runs/route.rst, route-12).
+Commit e1e45e8 fixes that and the scan-in hold margin, and run route-13, one
+`make signoff` from an empty build at e1e45e8, had not ended when this page was
+written. Until it has, the figures below are release 1.1's (route-11).
+
 ## Release 1.1
 
 Release 1.1 is built from commit 3bbe6d6, and the commits after it change only

@@ -4,11 +4,10 @@ Soursop-ASRC integration
 The block ``asrc`` is delivered to the chip as one hard macro in ASAP7. It
 carries its own power grid up to M9 and sits under the chip's bump array,
 which feeds that grid from above. Signal pins lie on the south, west and east
-edges of the die, and the chip routes nothing across the block. Every figure below
-was measured on run route-13, the final layout of release 1.2: the layout's
-by ``make integration-figures`` (``flow/scripts/integration_figures.tcl``),
-and sign-off's, as its report gives them, by
-``flow/scripts/integration_report.py``. Figures
+edges of the die, and the chip routes nothing across the block. Positions and
+sizes below were measured on run route-6, whose floorplan, pins and grid
+route-11 shares (the same netlist and floorplan script). Timing, clock and
+power results are those of route-11, the final layout of release 1.1. Figures
 that rest on the SRAM macros' typical-only views are marked as estimates, and
 the last section lists them.
 
@@ -16,10 +15,10 @@ Abstract
 --------
 
 The die is 251.856 by 226.800 um (57,121 um²) with its origin at the
-southwest corner, and the core lies 2.16 um inside every edge. The
+southwest corner, and the core lies 2.16 um inside every edge (route-6). The
 abstract obstructs M1 to M9 and the threshold implant layers over the whole
-block, from the origin to 225.875 um north, which leaves only a 0.925 um strip
-along the north edge where the block has no shape. The chip
+block, from the origin to 225.92 um north, which leaves only a 0.88 um strip
+along the north edge where the block has no shape (route-6). The chip
 therefore reaches every signal pin from outside the die edge, and its own
 routes and straps go around the block.
 
@@ -27,7 +26,7 @@ Each signal pin is a 24 by 84 nm shape on the die edge, on M4 on the west and
 east edges and on M5 on the south edge. The north edge has no pin. VDD and
 VSS are each 23 upright M9 straps, 1.6 um wide and 10.8 um apart, running from
 2.15 to 224.65 um. The first VSS strap starts at x = 3.78 um and the first VDD
-strap at x = 9.18 um.
+strap at x = 9.18 um (route-6).
 
 .. list-table::
    :header-rows: 1
@@ -36,41 +35,41 @@ strap at x = 9.18 um.
    * - interface
      - pins
      - edge, layer
-     - pin centres along the edge
+     - position along the edge (route-6)
    * - core clock
      - ``clk``
      - south, M5
-     - x = 3.18 um
+     - x = 3.17 um
    * - core reset
      - ``rst_n``
      - south, M5
-     - x = 6.16 um
+     - x = 6.14 um
    * - test
      - ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - south, M5
-     - x = 8.22 to 75.56 um
+     - x = 8.21 to 75.55 um
    * - APB clock and reset
      - ``presetn``, ``pclk``
      - south, M5
-     - x = 88.14 and 89.53 um
+     - x = 88.13 and 89.52 um
    * - APB
      - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
        ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
        ``apb_pslverr``, ``irq``
      - south, M5
-     - x = 90.88 to 201.47 um
+     - x = 90.86 to 201.46 um
    * - frame strobes
      - ``fs_in[7:0]``, ``fs_out[7:0]``, interleaved by group
      - west, M4
-     - y = 4.14 to 8.99 um
+     - y = 4.13 to 8.98 um
    * - stream input
      - ``s_valid``, ``s_ready``, ``s_stream[4:0]``, ``s_data[127:0]``
      - west, M4
-     - y = 9.32 to 52.48 um
+     - y = 9.31 to 52.46 um
    * - stream output
      - ``m_valid``, ``m_ready``, ``m_stream[4:0]``, ``m_data[63:0]``
      - east, M4
-     - y = 4.14 to 40.72 um
+     - y = 4.13 to 40.70 um
    * - supply
      - ``VDD``, ``VSS``
      - top, M9

@@ -27,9 +27,13 @@ slew at TT, the ECO repairs scan-in pins to 10 ps of hold and the rest to
 `make signoff` from an empty build at 96dbaed, gave SIGNOFF FAIL on
 parasitics, power and IR: its output registers carried their ports' names,
 which hid 101 port nets' parasitics from sign-off (runs/route.rst, route-12).
-Commit e1e45e8 fixes that and the scan-in hold margin, and run route-13, one
-`make signoff` from an empty build at e1e45e8, had not ended when this page was
-written. Until it has, the figures below are release 1.1's (route-11).
+Commit e1e45e8 fixes that and the scan-in hold margin. Run route-13, one
+`make signoff` from an empty build at e1e45e8, gave `SIGNOFF PASS asrc: 28
+passed` (setup +6.8 ps at SS, hold +8.2 ps beyond 8 ps at FF, 86.6 mW, cell
+area 10,099 um², 323 ECO hold buffers of which 49 on scan-in pins). Its own
+scripts and the release run had not ended when this page was written, so the
+figures below are still release 1.1's (route-11), and runs/signoff.csv holds
+route-13's record.
 
 ## Release 1.1
 

@@ -320,7 +320,8 @@ them and checked against them:
 A negative loss means that the slack rose by the end. The detailed-route slack
 is that of the route before the trim stage and the ECO, and the ECO repairs on
 the routed extraction with its margin, so the final slack comes out near that
-margin (route-12: 10.4 ps against 10 ps). On route-12 the detailed route lost
+margin (route-12: 10.4 ps against 10 ps; route-13, whose stages to the
+trim stage gave route-12's slacks, 6.8 ps, and its check passed as well). On route-12 the detailed route lost
 78 ps against the global route. ``flow/scripts/stage_paths.py`` lays the loss
 to the data wires: over the 200 worst routed endpoints the launch and capture
 clocks both arrive 8 to 11 ps earlier, and the data paths take 16 ps longer on
@@ -343,8 +344,9 @@ What a new block built with this flow must keep:
   knowledge that the detailed route will read long data wires 50 to 100 ps
   slower until the ECO repairs them: a block with no ECO needs that much
   margin at global route;
-- after the ECO, its 10 ps margin at SS, which sign-off then reads within
-  1 ps (route-12: 10.4 ps);
+- after the ECO, its 10 ps margin at SS; the fresh route after the ECO's
+  repair costs some of it, and the threshold-swap step wins part back
+  (route-12: +10.4 ps, route-13: +6.8 ps at sign-off);
 - hold margins as below.
 
 Hold is repaired with fixed margins in the stages: 5 ps after the clock tree

@@ -4,10 +4,11 @@ Soursop-ASRC integration
 The block ``asrc`` is delivered to the chip as one hard macro in ASAP7. It
 carries its own power grid up to M9 and sits under the chip's bump array,
 which feeds that grid from above. Signal pins lie on the south, west and east
-edges of the die, and the chip routes nothing across the block. Positions and
-sizes below were measured on run route-6, whose floorplan, pins and grid
-route-11 shares (the same netlist and floorplan script). Timing, clock and
-power results are those of route-11, the final layout of release 1.1. Figures
+edges of the die, and the chip routes nothing across the block. Every figure below
+was measured on run route-13, the final layout of release 1.2: the layout's
+by ``make integration-figures`` (``flow/scripts/integration_figures.tcl``),
+and sign-off's, as its report gives them, by
+``flow/scripts/integration_report.py``. Figures
 that rest on the SRAM macros' typical-only views are marked as estimates, and
 the last section lists them.
 
@@ -15,10 +16,10 @@ Abstract
 --------
 
 The die is 251.856 by 226.800 um (57,121 um²) with its origin at the
-southwest corner, and the core lies 2.16 um inside every edge (route-6). The
+southwest corner, and the core lies 2.16 um inside every edge. The
 abstract obstructs M1 to M9 and the threshold implant layers over the whole
-block, from the origin to 225.92 um north, which leaves only a 0.88 um strip
-along the north edge where the block has no shape (route-6). The chip
+block, from the origin to 225.875 um north, which leaves only a 0.925 um strip
+along the north edge where the block has no shape. The chip
 therefore reaches every signal pin from outside the die edge, and its own
 routes and straps go around the block.
 
@@ -26,7 +27,7 @@ Each signal pin is a 24 by 84 nm shape on the die edge, on M4 on the west and
 east edges and on M5 on the south edge. The north edge has no pin. VDD and
 VSS are each 23 upright M9 straps, 1.6 um wide and 10.8 um apart, running from
 2.15 to 224.65 um. The first VSS strap starts at x = 3.78 um and the first VDD
-strap at x = 9.18 um (route-6).
+strap at x = 9.18 um.
 
 .. list-table::
    :header-rows: 1
@@ -35,41 +36,41 @@ strap at x = 9.18 um (route-6).
    * - interface
      - pins
      - edge, layer
-     - position along the edge (route-6)
+     - pin centres along the edge
    * - core clock
      - ``clk``
      - south, M5
-     - x = 3.17 um
+     - x = 3.18 um
    * - core reset
      - ``rst_n``
      - south, M5
-     - x = 6.14 um
+     - x = 6.16 um
    * - test
      - ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - south, M5
-     - x = 8.21 to 75.55 um
+     - x = 8.22 to 75.56 um
    * - APB clock and reset
      - ``presetn``, ``pclk``
      - south, M5
-     - x = 88.13 and 89.52 um
+     - x = 88.14 and 89.53 um
    * - APB
      - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
        ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
        ``apb_pslverr``, ``irq``
      - south, M5
-     - x = 90.86 to 201.46 um
+     - x = 90.88 to 201.47 um
    * - frame strobes
      - ``fs_in[7:0]``, ``fs_out[7:0]``, interleaved by group
      - west, M4
-     - y = 4.13 to 8.98 um
+     - y = 4.14 to 8.99 um
    * - stream input
      - ``s_valid``, ``s_ready``, ``s_stream[4:0]``, ``s_data[127:0]``
      - west, M4
-     - y = 9.31 to 52.46 um
+     - y = 9.32 to 52.48 um
    * - stream output
      - ``m_valid``, ``m_ready``, ``m_stream[4:0]``, ``m_data[63:0]``
      - east, M4
-     - y = 4.13 to 40.70 um
+     - y = 4.14 to 40.72 um
    * - supply
      - ``VDD``, ``VSS``
      - top, M9
@@ -103,9 +104,9 @@ drives one trunk, routed on M6 at twice and on M7 at three times the minimum
 width with double spacing, to a buffer near the centre of the registers. That
 buffer drives four taps, each the root of a balanced SLVT tree over a quarter
 of the registers, and the feeders of the clock gates and SRAM clock buffers.
-On route-8 the trunk ran about 210 um from the pin to its end buffer, and on
-sign-off's worst setup path at SS the clock left that buffer 112 ps after it
-reached the pin.
+The trunk's root buffer stands at (4.0, 3.0) um and its end buffer at
+(123.0, 82.3) um, 198.3 um apart along the axes, and at SS on the final
+extraction the clock leaves the end buffer 121.2 ps after it reaches the pin.
 
 The chip's tree must treat the ``clk`` pin as a sink with an insertion delay
 equal to the block's mean clock arrival at its registers, so that the block's
@@ -114,7 +115,7 @@ block counts from that same mean arrival, so the chip's side of each port
 budget starts at the edge of its own registers. Sign-off measures the
 arrival with a ``BUFx2_ASAP7_75t_R`` driving the clock pin.
 
-.. list-table:: Mean clock arrival at the registers, sign-off, route-11
+.. list-table:: Mean clock arrival at the port registers, sign-off
    :header-rows: 1
 
    * - clock
@@ -122,18 +123,18 @@ arrival with a ``BUFx2_ASAP7_75t_R`` driving the clock pin.
      - TT
      - FF
    * - ``clk``
-     - 246.6 ps
-     - 203.0 ps
-     - 180.8 ps
+     - 246.3 ps
+     - 202.9 ps
+     - 180.9 ps
    * - ``pclk``
-     - 218.9 ps
-     - 159.5 ps
-     - 128.8 ps
+     - 216.7 ps
+     - 158.0 ps
+     - 127.8 ps
 
 The spread of the port registers around the mean arrival belongs to the
-block. It must stay within 50 ps and was 17.3 ps at SS on route-11. The
-block's own clock report read 305.7 ps of insertion to the latest register and
-67.2 ps of skew for ``clk`` at SS, against 350 and 80 ps (route-11). The skew
+block. It must stay within 50 ps and was 22.9 ps at SS. The
+block's own clock report read 305.2 ps of insertion to the latest register and
+67.7 ps of skew for ``clk`` at SS, against 350 and 80 ps. The skew
 is an estimate, because the SRAM clock pins are among its sinks. The hand-off Liberty also carries the tree as minimum and maximum
 clock tree paths.
 
@@ -240,9 +241,9 @@ they keep the budgets of the other ports of their chain's clock. ``scan_en``
 and ``scan_mode`` are held at 0 in ``func`` and are not timed. In ``shift``
 every signal port has 0 to 4.5 ns against its clock at 10 ns.
 
-On route-11 every port budget was met in both modes at every corner. The
-block's worst setup slack, +14.1 ps (``func``, SS), lay on an internal path,
-and its worst hold slack was +8.4 ps beyond the 8 ps of uncertainty (FF).
+Every port budget was met in both modes at every corner. The
+block's worst setup slack, +6.8 ps (``func``, SS), lay on an internal path,
+and its worst hold slack was +8.2 ps beyond the 8 ps of uncertainty (FF).
 
 Power
 -----
@@ -284,7 +285,7 @@ needs the drop judged again with its own points.
 The block's budget is a static drop of 2.5% of the supply on each rail, from
 the feed points on its M9 straps to its cells. The chip's own drop from the
 bumps to those straps is outside this budget and must be budgeted by the
-chip. Route-8 read 1.97% (13.8 mV) on VDD and 1.91% (13.4 mV) on VSS at
+chip. Sign-off read 2.37% (16.6 mV) on VDD and 1.87% (13.1 mV) on VSS at
 0.70 V, both estimates.
 
 The macros have a typical view only, so sign-off counts each at a fixed
@@ -316,15 +317,17 @@ figure on top of the power that its view gives at the workload's activity.
 
 On the testbench's workload run at TT the block drew 86.6 mW, about 124 mA
 from the supply, of which 64.7 mW went to the ten macros, 8.0 mW to the clock
-network and 1.5 mW to leakage (route-11, estimate).
+network and 1.5 mW to leakage (estimate; the split is summed from sign-off's
+per-instance power table).
 
 Scan
 ----
 
 Scan is full. Every flop except the asynchronous-clear flops of the reset
-synchronizers is a scan flop, 9,845 in all on route-11. After placement the
-flops are stitched into sixteen chains in order of location, so that both ends
-of a chain lie near the scan pins. No chain crosses a clock domain, and no
+synchronizers is a scan flop, 9,845 in all. After the clock tree is built the
+flops are stitched into sixteen chains along a depth-first walk of each clock
+tree, so that neighbours in a chain share a leaf clock net, and the chains
+start and end wherever the walk is cut. No chain crosses a clock domain, and no
 chain ends on a synchronizer's first stage.
 
 .. list-table::
@@ -340,9 +343,7 @@ chain ends on a synchronizer's first stage.
      - ``pclk``
      - 454 and 455
 
-These are route-11's chains, traced by the scan shift simulation. Route-6 was
-stitched as fifteen ``clk`` chains of 595 or 596 flops and one ``pclk`` chain
-of 909. With the longest chain at 639 flops, 3.8% over the mean of 615.3, one
+These chains were traced from each scan-in port to its scan-out port. With the longest chain at 639 flops, 3.8% over the mean of 615.3, one
 load takes 639 shift cycles, 6.39 us at 100 MHz. The scan flop has only an inverting output, so each flop
 inverts the bit that passes it, and a chain inverts as many times as it has
 flops.
@@ -366,7 +367,7 @@ flops.
        reach the registers directly
 
 In ``shift`` both clocks run at 100 MHz and both resets are held released.
-Route-8 met ``shift`` timing with +229 ps of setup slack at SS, and every
+``shift`` timing was met with +208 ps of setup slack at SS, and every
 chain shifted in a gate-level run of the final netlist. Only ``func`` and
 ``shift`` are constrained. Capture, with ``scan_en`` low and ``scan_mode``
 high, has no constraints of its own, so its timing is not checked.
@@ -415,7 +416,7 @@ mode's constraints on the final layout and its extraction at one corner, as
 sign-off does, and writes them out with every port delay as a number: the
 budget plus the clock arrival, at that corner, of the register that sign-off
 takes as nearest the mean arrival, early for ``-min`` and late for ``-max``.
-The numbers therefore belong to the final layout of route-11 and to no other.
+The numbers therefore belong to this final layout and to no other.
 The files keep sign-off's driving cell on every input. The timing models are
 written from a copy of the ``func`` constraints without a driving cell on the
 clock ports, because such a cell is counted into every arc of the model.
@@ -434,8 +435,8 @@ estimates:
   and the macros' input hold, which sets the lead of the SRAM clocks,
 * the load of the macro pins on the nets that drive them, the clock pins
   included,
-* the macro power, and with it the workload power (86.6 mW, route-11) and the
-  static drop (1.96% on VDD and 1.85% on VSS, route-11).
+* the macro power, and with it the workload power (86.6 mW) and the
+  static drop (2.37% on VDD and 1.87% on VSS).
 
 No port arc of the hand-off timing models passes through a macro, because
 every port is registered beside its pin.

@@ -184,6 +184,24 @@ standard-cell area, macros aside (the macros add 19,902 um²).
      - 0 router, deck passed
      - 73,932 placed
      - 10,321
+   * - route-12
+     - sign-off from an empty build at 96dbaed (FAIL: parasitics, power, IR)
+     - +10.4 (sign-off)
+     - 0
+     - +10.4 ps (sign-off)
+     - 0
+     - 0 router, deck passed
+     - 71,721 placed
+     - 10,199
+   * - route-13
+     - sign-off from an empty build at e1e45e8
+     - +6.8 (sign-off)
+     - 0
+     - +8.2 ps (sign-off)
+     - 0
+     - 0 router, deck passed
+     - 70,741 placed
+     - 10,099
 
 The records of these runs are in ``synthesis.rst``, ``placement.rst`` and
 ``clock_tree.rst``, ``route.rst``, ``power_grid.rst`` and ``signoff.rst``. Every clock tree
@@ -191,5 +209,6 @@ run up to cts-E missed the insertion and skew limits on its own; route-6 met the
 ECO had balanced the branches on the routed extraction. Tree cts-M meets them at the tree
 stage (``clock_tree.rst``), and route-7 and route-8 are built on it (``route.rst``). Route-11,
 with tree cts-O and the trim stage, is the first run from an empty build folder that meets
-every limit except the RC correlation. The
+every limit except the RC correlation. Route-13, release 1.2, stitches the chains along the
+tree and brings the ECO's hold buffers from 2,316 to 323. The
 testbench and mutant runs are recorded in ``verification.rst``.

@@ -1132,3 +1132,24 @@ by 0.2 ps, to a scan-in pin that the ECO now repairs to 10 ps, not 15 ps.
 The VDD drop rose from 1.96% to 2.37%. Its worst point lies at
 ``clk_macro_4`` as on route-11, and the TT clock slew step made that buffer a
 BUFx24 (BUFx12f before).
+
+Checks on a bad input
+---------------------
+
+``flow/scripts/pin_slews.tcl`` was run once on the scan stage's database of
+route-12's flow (one tie cell for each constant, no buffering yet), with the
+placement estimate (``ESTIMATE=1``). It exited with status 1 and these lines,
+among others:
+
+.. code-block:: text
+
+   tie cells: 2; largest fanout 201 pins (_129576_); worst slew on a tie net 10549.4 ps at g_state\[0\].u_state.u_macro/wd_in[255]
+   miss: a tie net holds 201 pins, over 12
+   miss: a tie net's slew of 10549.4 ps is over 320 ps
+   miss: 1583 switching macro inputs over 227 ps
+   tie nets and macro input slews: FAIL
+
+The exit status of ``make signoff`` was seen on route-12, whose verdict was a
+real FAIL: after every own script had run, it printed ``make signoff: signoff
+run exited 1 (FAIL or ERROR)`` and make stopped with ``Error 1``. No
+deliberately broken configuration was run.

@@ -1027,6 +1027,17 @@ The own scripts:
    tie nets and macro input slews: FAIL
    make signoff: an own script failed
 
+The ``rtl`` check passed inside the whole run and once more alone on the
+same build (``signoff run --only rtl``, its own out folder), with the same
+items both times:
+
+.. code-block:: text
+
+   whole run:  PASS  rtl          7 of 7 items passed, 1308 s
+   alone:      PASS  rtl          7 of 7 items passed, 202 s
+   both:       registers 10137 of 10138 registers' next states proved equal to the RTL
+               random 0 differences from the RTL in 64 random runs of 20000 cycles
+
 Two own scripts fail: the RC correlation (pending) and the new tie and macro
 slew check, on one address pin of ring macro 1 at 238.3 ps at SS, beyond the
 macro view's 227 ps table but within the design's 320 ps that sign-off

@@ -26,7 +26,9 @@ route 37.9 min, clock trim 23.2 min, ECO 24.4 min, final stage and views
 6.6 min, `signoff run` 37.3 min, own scripts 14.1 min
 (`flow/scripts/stage_times.py` on the run's time-stamped make output).
 `signoff run` gave `SIGNOFF PASS asrc: 28 passed`, with the `rtl` check
-passing inside it (`PASS rtl 7 of 7 items passed`). Every own script passed
+passing inside it (`PASS rtl 7 of 7 items passed, 1308 s`) and once more alone
+on the same build (`PASS rtl 7 of 7 items passed, 202 s`), with the same
+10,137 of 10,138 registers proved. Every own script passed
 except the RC correlation and the tie and macro slew check, so the block is
 **not signed off**. `signoff run --release` on the same build is recorded in
 runs/route.rst (route-13). The records are in runs/route.rst, the worst paths

@@ -30,8 +30,10 @@ passing inside it (`PASS rtl 7 of 7 items passed, 1308 s`) and once more alone
 on the same build (`PASS rtl 7 of 7 items passed, 202 s`), with the same
 10,137 of 10,138 registers proved. Every own script passed
 except the RC correlation and the tie and macro slew check, so the block is
-**not signed off**. `signoff run --release` on the same build is recorded in
-runs/route.rst (route-13). The records are in runs/route.rst, the worst paths
+**not signed off**. `signoff run --release` on the same build gave SIGNOFF
+FAIL: 29 checks passed, the record matched, and the faults check caught 6 of
+its 7 planted faults, while the RC correlation's fault could not be judged
+because that script already fails on the clean design. The records are in runs/route.rst, the worst paths
 in runs/route-13_paths.txt, the report excerpts in runs/route-13_reports.txt
 and the integration figures in runs/route-13_integration.txt.
 

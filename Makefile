@@ -97,7 +97,8 @@ trim: $(BUILD)/7_trim.odb
 
 # eco on the trimmed database and its extraction, then threshold swaps on the new route's
 # extraction, which keep every pin and wire in place
-$(STAMPS)/eco.hash: FORCE flow/eco.tcl flow/scripts/routed_session.tcl flow/eco_vt.tcl flow/stage_margins.tcl flow/extract.tcl \
+$(STAMPS)/eco.hash: FORCE flow/eco.tcl flow/scripts/routed_session.tcl flow/scripts/hold_repair.tcl flow/scripts/upsize.tcl \
+  flow/scripts/macro_input_slew.tcl flow/eco_vt.tcl flow/stage_margins.tcl flow/extract.tcl \
   $(BUILD)/7_trim.odb $(SDC) $(TECH_FILES)
 	$(stamp)
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.hash

@@ -68,11 +68,13 @@ foreach net [$block getNets] {
 puts "nets with registers over 65 um from their clock driver: [dict size $far_sinks]"
 
 # one repair round on the routed wires, only where something fails or hold is within its margin
-# sign-off read port hold paths up to 10 ps worse than this view on route-1, so hold keeps 15 ps here
-set hold_margin 15
-set scan_hold_margin 10
+# sign-off read port hold paths up to 10 ps worse than this view on route-1, so port paths keep 15 ps
+# here; the paths between registers and macros keep 10 ps, with which route-13's scan-in pins read
+# +8.2 ps beyond the 8 ps of uncertainty at sign-off (flow/scripts/hold_repair.tcl)
+set port_hold_margin 15
+set hold_margin 10
 # no clock pin moves here, because the hold repair below reads a moved pin without its new wire
-if {$setup < 0 || $hold < $hold_margin * 1e-12 || $electrical > 0 || [llength $marker_nets] || \
+if {$setup < 0 || $hold < $port_hold_margin * 1e-12 || $electrical > 0 || [llength $marker_nets] || \
   [dict size $far_sinks]} {
   global_route -start_incremental
   set index 0
@@ -99,6 +101,7 @@ if {$setup < 0 || $hold < $hold_margin * 1e-12 || $electrical > 0 || [llength $m
     incr index
   }
   repair_design -slew_margin 10 -cap_margin 10
+  source flow/scripts/upsize.tcl
 
   # repair_design sizes on wire-load estimates here (EST-0027), and on route-2 it left 9 drivers whose
   # wires cross the FIR macros over the slew limit, so each driver that still misses on the extracted
@@ -120,36 +123,22 @@ if {$setup < 0 || $hold < $hold_margin * 1e-12 || $electrical > 0 || [llength $m
       set inst [$block findInst $inst_name]
       if {$inst eq "NULL"} continue
       set master [[$inst getMaster] getName]
-      if {![regexp {^(.*)x(p?)([0-9]+)(p[0-9]+)?(f?)_ASAP7_75t_(\S+)$} $master -> function fraction whole part suffix vt]} continue
-      set drive [expr {$fraction eq "p" ? "0.$whole" : "$whole[string map {p .} $part]"}]
-      set best ""
-      foreach cell [get_lib_cells -quiet "*/${function}x*_ASAP7_75t_$vt"] {
-        set name [get_name $cell]
-        if {![regexp "^${function}x(p?)(\[0-9\]+)(p\[0-9\]+)?${suffix}_ASAP7_75t_$vt\$" $name -> f w p]} continue
-        if {[get_property $cell dont_use]} continue
-        set size [expr {$f eq "p" ? "0.$w" : "$w[string map {p .} $p]"}]
-        if {$size > $drive && ($best eq "" || $size < [lindex $best 0])} { set best [list $size $name] }
+      set upsized [upsize_one_step $inst_name]
+      if {$upsized ne ""} {
+        puts "upsized $inst_name from $master to $upsized"
       }
-      if {$best eq ""} continue
-      puts "upsized $inst_name from $master to [lindex $best 1]"
-      replace_cell $inst_name [lindex $best 1]
     }
   }
 
   source flow/stage_margins.tcl
   repair_timing -setup -setup_margin $setup_margin(detailed_route)
-  # scan-in pins are repaired to 10 ps: on route-12's routed extraction 851 of the 9,415 scan hops
-  # within one leaf net sat at 10 to 15 ps of hold slack at FF, beyond the 8 ps of uncertainty, and
-  # the 15 ps margin, set for the port paths that sign-off read worse than this view, put 1,022 hold
-  # buffers on them; the rest keep 15 ps, and the scan-in pins are kept out of that round by a false
-  # path of this session only, which is taken off again before their own round
-  set scan_in_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "name == SI"]
-  unset_dont_use $hold_buffers
-  set_false_path -hold -to $scan_in_pins
-  repair_timing -hold -hold_margin $hold_margin
-  unset_path_exceptions -hold -to $scan_in_pins
-  repair_timing -hold -hold_margin $scan_hold_margin
-  set_dont_use $hold_buffers
+  # on route-12's routed extraction 851 of the 9,415 scan hops within one leaf net sat at 10 to 15 ps
+  # of hold slack at FF, and a 15 ps margin on every path put 1,022 hold buffers on them; on route-13,
+  # with 10 ps on the scan-in pins only, 256 went on functional paths
+  source flow/scripts/hold_repair.tcl
+  repair_hold_by_class $port_hold_margin $hold_margin
+  source flow/scripts/macro_input_slew.tcl
+  repair_macro_input_drivers 205 20
 
   # route-2's 2,341 hold buffers cost 4.2 ps of setup in the FIR window, so setup is repaired again
   repair_timing -setup -setup_margin $setup_margin(detailed_route)

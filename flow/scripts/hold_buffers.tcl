@@ -3,7 +3,9 @@
 # as a stage's hold buffers the hold* cells that its database holds and the one before it does not,
 # and sorts each on the final database: a port path when its input comes from an input port or its
 # output reaches an output port through buffers, else a scan-in path when its output reaches a scan-in
-# pin, else a functional path (a register's data or other pin, or a macro input)
+# pin, else a macro input path when its output reaches a macro's input, else a functional path (a
+# register's data or other pin); the macro inputs are counted apart because the trim stage delays
+# macro clocks after the global route's hold repair
 set build_dir $::env(BUILD_DIR)
 set stages {
   cts 6_cts.odb
@@ -55,6 +57,8 @@ proc endpoint_class {net depth} {
       lappend classes {*}[endpoint_class [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
     } elseif {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend classes scan_in
+    } elseif {[[$inst getMaster] isBlock]} {
+      lappend classes macro_in
     } else {
       lappend classes functional
     }
@@ -76,11 +80,12 @@ proc from_port {net depth} {
   }
   return 0
 }
-puts [format "%-13s %6s %8s %11s %6s" stage buffers scan_in functional ports]
+puts [format "%-13s %6s %8s %11s %8s %6s" stage buffers scan_in functional macro_in ports]
 set total 0
 foreach {stage file} $stages {
   set count(scan_in) 0
   set count(functional) 0
+  set count(macro_in) 0
   set count(port) 0
   set present 0
   foreach name [dict get $added $stage] {
@@ -93,16 +98,17 @@ foreach {stage file} $stages {
     if {[from_port [[$inst findITerm A] getNet] 0]} {
       lappend classes port
     }
-    # a buffer that reaches several classes counts once, in the first of port, functional, scan-in
-    foreach class {port functional scan_in} {
+    # a buffer that reaches several classes counts once, in the first of port, macro input,
+    # functional, scan-in
+    foreach class {port macro_in functional scan_in} {
       if {$class in $classes} {
         incr count($class)
         break
       }
     }
   }
-  puts [format "%-13s %6d %8d %11d %6d   (%d added, %d left in the final database)" $stage $present \
-    $count(scan_in) $count(functional) $count(port) [llength [dict get $added $stage]] $present]
+  puts [format "%-13s %6d %8d %11d %8d %6d   (%d added, %d left in the final database)" $stage $present \
+    $count(scan_in) $count(functional) $count(macro_in) $count(port) [llength [dict get $added $stage]] $present]
   incr total $present
 }
 puts "hold buffers in the final database: $total"

@@ -231,9 +231,12 @@ in the last column is the one that shows the fault would be caught.
      - serious
      - Each tie net is cut into parts of at most 12 pins within 10 um, each
        with its own tie cell (``flow/place.tcl``), and both SDCs set the
-       design's 320 ps maximum transition.
+       design's 320 ps maximum transition. The ECO moves a hold cell that
+       drives a macro input from afar beside the pin and upsizes a driver
+       whose macro input reads over 205 ps (``flow/scripts/macro_input_slew.tcl``).
      - ``make check-slews`` (``flow/scripts/pin_slews.tcl``), seen failing on
-       the scan-stage database; sign-off electrical (route-12)
+       the scan-stage database; sign-off electrical (route-12); worst
+       switching macro input 204.7 ps at SS (route-15, 238.3 ps on route-13)
    * - D9
      - Chains ordered by location crossed clock-tree branches at nearly every
        hop, and route-11's ECO put 2,316 hold buffers on the block, nearly
@@ -241,8 +244,11 @@ in the last column is the one that shows the fault would be caught.
      - minor
      - The tree stage stitches the chains again along a depth-first walk of
        each clock tree (``flow/scripts/scan_stitch.tcl``); the ECO repairs
-       scan-in pins to 10 ps of hold and the rest to 15 ps.
-     - ``make hold-buffers`` (route-12, route-13); scan shift simulation
+       paths from input ports and to output ports to 15 ps of hold and all
+       others to 10 ps (``flow/scripts/hold_repair.tcl``), leaving 238 ECO
+       hold buffers.
+     - ``make hold-buffers`` (route-12, route-13, route-15); scan shift
+       simulation
    * - D10
      - ``make signoff`` ran ``signoff run`` with ``|| true``, so a FAIL or
        ERROR verdict left the exit status at zero whenever the own scripts
@@ -250,7 +256,8 @@ in the last column is the one that shows the fault would be caught.
      - serious
      - The target keeps running the own scripts and then exits with the
        command's status when that was not zero.
-     - route-12's ``make signoff`` exited 1 on its FAIL verdict
+     - route-12's ``make signoff`` exited 1 on its FAIL verdict, and a copy
+       of route-15 with an unreadable configuration exited 2 on ERROR
    * - D11
      - With each flop named exactly after its register, the output registers
        took the names of their ports (``m_data[62]``), and sign-off's

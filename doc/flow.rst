@@ -346,15 +346,38 @@ What a new block built with this flow must keep:
   margin at global route;
 - after the ECO, its 10 ps margin at SS; the fresh route after the ECO's
   repair costs some of it, and the threshold-swap step wins part back
-  (route-12: +10.4 ps, route-13: +6.8 ps at sign-off);
+  (route-12: +10.4 ps, route-13: +6.8 ps, route-15: +7.0 ps at sign-off);
 - hold margins as below.
 
 Hold is repaired with fixed margins in the stages: 5 ps after the clock tree
-and at global route, and in the ECO 15 ps, because sign-off read port hold
-paths up to 10 ps worse than the flow's own view on route-1, except on scan-in
-pins, which take 10 ps (commit e1e45e8), because on route-12 the 15 ps margin
-put 1,022 hold buffers on scan hops within one leaf net that already met
-sign-off's hold. Slew and
+and at global route. In the ECO (``flow/scripts/hold_repair.tcl``, commit
+46b69d1) the paths that start at an input port and then those that end at an
+output port take 15 ps, because sign-off read port hold paths up to 10 ps
+worse than the flow's own view on route-1; every other path then takes 10 ps.
+The 15 ps margin had no such reason on the paths between registers and
+macros: on route-12 it put 1,022 hold buffers on scan hops within one leaf net
+that already met sign-off's hold, and on route-13, with 10 ps on the scan-in
+pins alone, 256 went on functional paths, while those scan-in pins read
++8.2 ps beyond the 8 ps of uncertainty at sign-off. On route-15 the margins by
+class put in 238 (20 from input ports, 218 in the last round: 49 on scan-in
+pins, 169 on functional paths), and sign-off read hold at +7.7 ps, at a
+coefficient macro's data input. Each of the ECO's rounds
+keeps the other paths out with a hold false path of that session only, from
+every register and macro clock pin in the first and to every register and
+macro input in the second; one false path from those clock pins to those
+inputs at once took over 32 GB in ``unset_path_exceptions`` on the tree
+stage's database and was stopped by the kernel.
+
+After its hold repair the ECO looks at every switching macro input
+(``flow/scripts/macro_input_slew.tcl``). A hold cell that drives one macro
+input alone from over 20 um away moves beside the pin, since every cell of the
+hold list has 0.67 drive and the ECO's view has no wire yet for a net that its
+repair makes; on route-13 such a cell left 238.3 ps at
+``g_ring[1].u_ring.u_macro/addr_in[2]`` at sign-off, over the 227 ps of the
+macro's views. Any other driver whose macro input reads over 205 ps in the
+view is upsized one step (``flow/scripts/upsize.tcl``, shared with the ECO's
+slew repair).
+Slew and
 capacitance are repaired with 10% margin, and the threshold-swap step moves
 drivers above 95% of the 320 ps slew limit to SLVT.
 
@@ -413,7 +436,9 @@ The stages run on 4 threads, and routing, the trim stage and the ECO on 8.
      - ``7_route.odb``
      - ``7_route.spef``, ``7_trim.odb``, ``7_trim.spef``
    * - ``eco``
-     - ``flow/eco.tcl``, ``flow/extract.tcl``, ``flow/eco_vt.tcl``
+     - ``flow/eco.tcl`` (with ``flow/scripts/hold_repair.tcl``,
+       ``upsize.tcl`` and ``macro_input_slew.tcl``), ``flow/extract.tcl``,
+       ``flow/eco_vt.tcl``
      - ``7_trim.odb``, ``7_trim.spef``
      - ``7_eco_route.odb``, ``7_eco_route.spef``, ``7_eco.odb``
    * - ``final``

@@ -5,7 +5,7 @@ The block ``asrc`` is delivered to the chip as one hard macro in ASAP7. It
 carries its own power grid up to M9 and sits under the chip's bump array,
 which feeds that grid from above. Signal pins lie on the south, west and east
 edges of the die, and the chip routes nothing across the block. Every figure below
-was measured on run route-13, the final layout of release 1.2: the layout's
+was measured on run route-15 (commit 46b69d1), the final layout of release 1.2: the layout's
 by ``make integration-figures`` (``flow/scripts/integration_figures.tcl``),
 and sign-off's, as its report gives them, by
 ``flow/scripts/integration_report.py``. Figures
@@ -106,7 +106,7 @@ buffer drives four taps, each the root of a balanced SLVT tree over a quarter
 of the registers, and the feeders of the clock gates and SRAM clock buffers.
 The trunk's root buffer stands at (4.0, 3.0) um and its end buffer at
 (123.0, 82.3) um, 198.3 um apart along the axes, and at SS on the final
-extraction the clock leaves the end buffer 121.2 ps after it reaches the pin.
+extraction the clock leaves the end buffer 120.9 ps after it reaches the pin.
 
 The chip's tree must treat the ``clk`` pin as a sink with an insertion delay
 equal to the block's mean clock arrival at its registers, so that the block's
@@ -123,18 +123,18 @@ arrival with a ``BUFx2_ASAP7_75t_R`` driving the clock pin.
      - TT
      - FF
    * - ``clk``
-     - 246.3 ps
-     - 202.9 ps
-     - 180.9 ps
+     - 246.1 ps
+     - 202.7 ps
+     - 180.8 ps
    * - ``pclk``
-     - 216.7 ps
-     - 158.0 ps
-     - 127.8 ps
+     - 216.3 ps
+     - 157.7 ps
+     - 127.6 ps
 
 The spread of the port registers around the mean arrival belongs to the
 block. It must stay within 50 ps and was 22.9 ps at SS. The
-block's own clock report read 305.2 ps of insertion to the latest register and
-67.7 ps of skew for ``clk`` at SS, against 350 and 80 ps. The skew
+block's own clock report read 305.7 ps of insertion to the latest register and
+68.4 ps of skew for ``clk`` at SS, against 350 and 80 ps. The skew
 is an estimate, because the SRAM clock pins are among its sinks. The hand-off Liberty also carries the tree as minimum and maximum
 clock tree paths.
 
@@ -242,8 +242,8 @@ and ``scan_mode`` are held at 0 in ``func`` and are not timed. In ``shift``
 every signal port has 0 to 4.5 ns against its clock at 10 ns.
 
 Every port budget was met in both modes at every corner. The
-block's worst setup slack, +6.8 ps (``func``, SS), lay on an internal path,
-and its worst hold slack was +8.2 ps beyond the 8 ps of uncertainty (FF).
+block's worst setup slack, +7.0 ps (``func``, SS), lay on an internal path,
+and its worst hold slack was +7.7 ps beyond the 8 ps of uncertainty (FF).
 
 Power
 -----
@@ -316,8 +316,9 @@ figure on top of the power that its view gives at the workload's activity.
      - 4 mW
 
 On the testbench's workload run at TT the block drew 86.6 mW, about 124 mA
-from the supply, of which 64.7 mW went to the ten macros, 8.0 mW to the clock
-network and 1.5 mW to leakage (estimate; the split is summed from sign-off's
+from the supply, of which 64.7 mW went to the ten macros, 8.1 mW to the clock
+network and 1.5 mW to leakage (estimate; the split is summed by
+``flow/scripts/power_split.py`` from sign-off's
 per-instance power table).
 
 Scan

@@ -202,6 +202,25 @@ standard-cell area, macros aside (the macros add 19,902 um²).
      - 0 router, deck passed
      - 70,741 placed
      - 10,099
+   * - route-14
+     - sign-off, a trial begun at 4d1e8aa whose ECO read 46b69d1 (own
+       scripts stopped)
+     - +7.0 (sign-off)
+     - 0
+     - +7.7 ps (sign-off)
+     - 0
+     - 0 router, deck passed
+     - not recorded
+     - 10,090
+   * - route-15
+     - sign-off from an empty build at 46b69d1
+     - +7.0 (sign-off)
+     - 0
+     - +7.7 ps (sign-off)
+     - 0
+     - 0 router, deck passed
+     - 70,656 placed
+     - 10,090
 
 The records of these runs are in ``synthesis.rst``, ``placement.rst`` and
 ``clock_tree.rst``, ``route.rst``, ``power_grid.rst`` and ``signoff.rst``. Every clock tree
@@ -210,5 +229,6 @@ ECO had balanced the branches on the routed extraction. Tree cts-M meets them at
 stage (``clock_tree.rst``), and route-7 and route-8 are built on it (``route.rst``). Route-11,
 with tree cts-O and the trim stage, is the first run from an empty build folder that meets
 every limit except the RC correlation. Route-13, release 1.2, stitches the chains along the
-tree and brings the ECO's hold buffers from 2,316 to 323. The
+tree and brings the ECO's hold buffers from 2,316 to 323; route-15, its
+rebuild with the ECO's hold margins by class, to 238. The
 testbench and mutant runs are recorded in ``verification.rst``.

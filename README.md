@@ -28,7 +28,10 @@ with it). `signoff run` gave `SIGNOFF PASS asrc: 28 passed`, with the `rtl`
 check passing inside it (`PASS rtl 7 of 7 items passed, 912 s`) and once more alone on the same build
 (`PASS rtl 7 of 7 items passed, 222 s`). Every own script passed except the RC correlation, so the
 block is **not signed off**. `signoff run --release` on the same build gave
-a verdict that runs/route.rst records. The records are in runs/route.rst, the worst paths in
+SIGNOFF FAIL in 47 minutes: 29 checks passed, the record matched, and the
+faults check caught 6 of its 7 planted faults, while the RC correlation's
+fault could not be judged because that script already fails on the clean
+design, as on route-13. The records are in runs/route.rst, the worst paths in
 runs/route-15_paths.txt, the report excerpts in runs/route-15_reports.txt and
 the integration figures in runs/route-15_integration.txt.
 

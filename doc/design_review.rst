@@ -274,5 +274,7 @@ in the last column is the one that shows the fault would be caught.
      - minor
      - Open: the global route's repair reads those wires' capacitance about a
        third low (``runs/rc_correlation.rst``); its remedy is listed in
-       ``doc/flow.rst`` (Stage margins).
+       ``doc/flow.rst`` (Stage margins). A slew margin of 30% at global
+       route, measured to the detailed route after route-15, left −26.7 ps
+       there (−67.9 ps with 10%) and is not yet in the flow.
      - ``flow/scripts/stage_paths.py`` (route-12)

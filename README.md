@@ -110,8 +110,10 @@ Open, not in `signoff/pending` (no sign-off check under it):
 
 - The detailed route loses 68 to 78 ps of setup against the global route on
   long data wires (route-15: −67.8 ps at the detailed route), which only the
-  ECO wins back; the remedy at global route (doc/flow.rst, Stage margins) is
-  not yet tried.
+  ECO wins back. A slew margin of 30% at global route, measured once to the
+  detailed route on route-15's tree database, left −26.7 ps there for 333
+  more buffers (runs/route.rst); it is not yet in the flow, and no full run
+  has been made with it.
 
 Known weaknesses:
 

@@ -10,41 +10,8 @@ set databases {
 }
 
 # one stage in this session
-# timing is that of sign-off's func mode, so the SDC is read as committed and scan_en stays at 0
 if {[info exists ::env(STAGE)]} {
-  set stage $::env(STAGE)
-  set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build_dir/[dict get $databases $stage]"}]
-  if {![file exists $database]} {
-    error "$stage: $database does not exist"
-  }
-  set_thread_count 4
-  suppress_message STA 1212
-  suppress_message STA 1111
-  source $::env(TECH_DIR)/corners.tcl
-  read_db $database
-  if {$stage ne "place"} {
-    set ::clock_tree_built 1
-  }
-  read_sdc $::env(SDC)
-  source $::env(TECH_DIR)/layers.tcl
-  source $::env(TECH_DIR)/wire_rc.tcl
-
-  switch $stage {
-    place - cts {
-      estimate_parasitics -placement
-    }
-    global_route {
-      estimate_parasitics -global_routing
-    }
-    detailed_route - final {
-      set spef [dict get {detailed_route 7_route.spef final 8_final_slow.spef} $stage]
-      set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build_dir/$spef"}]
-      if {![file exists $spef]} {
-        error "$stage: $spef does not exist"
-      }
-      read_spef -corner slow $spef
-    }
-  }
+  source [file join [file dirname [info script]] stage_session.tcl]
   set worst [expr {[sta::worst_slack_scene slow max] * 1e12}]
   puts [format "worst setup slack of %s at the slow corner: %.1f ps" $stage $worst]
   exit
@@ -83,12 +50,24 @@ foreach stage [lrange [dict keys $databases] 0 end-1] {
   puts [format "%-15s shift %6.1f ps, margin %d ps" $stage $shift $margin($stage)]
 }
 
+# eco margin
+# the eco sets the final slack, so it repairs to the slack that the block keeps at sign-off plus what
+# its own reroute and extraction lost on this run, taken against the margin that the run's eco used
+set setup_target 25
+if {![file exists $margins_file]} {
+  error "$margins_file does not exist"
+}
+source $margins_file
+set eco_used [expr {[info exists setup_margin(eco)] ? $setup_margin(eco) : $setup_margin(detailed_route)}]
+set eco_loss [expr {$eco_used - $slack(final)}]
+set margin(eco) [expr {max($setup_target, 5 * int(ceil(($setup_target + max(0.0, $eco_loss)) / 5.0)))}]
+puts [format "%-15s repaired to %d ps, loss %.1f ps, margin %d ps" eco $eco_used $eco_loss $margin(eco)]
+
 # check of an earlier margins file against this run
 if {[info exists ::env(CHECK_MARGINS)]} {
   if {![file exists $margins_file]} {
     error "$margins_file does not exist"
   }
-  source $margins_file
   set failed 0
   foreach stage [lrange [dict keys $databases] 0 end-1] {
     set shift [expr {$slack($stage) - $slack(final)}]
@@ -96,6 +75,11 @@ if {[info exists ::env(CHECK_MARGINS)]} {
       puts [format "%s loses %.1f ps, over its margin of %d ps" $stage $shift $setup_margin($stage)]
       set failed 1
     }
+  }
+  if {$eco_loss > $eco_used - $setup_target} {
+    puts [format "eco repaired to %d ps and loses %.1f ps, leaving %.1f ps against the %d ps target" \
+      $eco_used $eco_loss $slack(final) $setup_target]
+    set failed 1
   }
   puts [expr {$failed ? "stage margins: FAIL" : "stage margins: pass"}]
   exit $failed
@@ -131,5 +115,7 @@ puts $file "# [join $figures {, }]"
 foreach stage [lrange [dict keys $databases] 0 end-1] {
   puts $file "set setup_margin($stage) $margin($stage)"
 }
+puts $file "# eco margin: the $setup_target ps kept at sign-off and the eco's own loss of [format %.1f $eco_loss] ps"
+puts $file "set setup_margin(eco) $margin(eco)"
 close $file
 puts "wrote $margins_file"

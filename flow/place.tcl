@@ -111,6 +111,68 @@ foreach tie [$block getInsts] {
 puts "tie cells: $tie_cells"
 global_connect
 
+# buffer trees on wide nets
+# repair_design buffers a wide net along its steiner tree from the far end and leaves a chain
+# (route-15: 17 buffers in series on hold_load, 540 ps of the worst path). the loads of each data net
+# over 24 pins are split by location, as the tie nets are, and each group of at most 12 gets a
+# buffer at its centre, level by level. only the first level is held to 20 um
+proc buffer_loads {block net loads master level} {
+  set dbu [$block getDbUnitsPerMicron]
+  set inputs {}
+  set index 0
+  set span [expr {$level ? 1e9 : 20 * $dbu}]
+  foreach group [split_pins $loads 12 $span] {
+    set name "[$net getName]_tree${level}_$index"
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set buffer [odb::dbInst_create $block $master fanout_$name]
+    set part [odb::dbNet_create $block fanout_${name}_net]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $group {
+      lassign [pin_point $pin] x y
+      incr sum_x $x
+      incr sum_y $y
+      $pin disconnect
+      $pin connect $part
+    }
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $part
+      } elseif {[$iterm isInputSignal]} {
+        $iterm connect $net
+        lappend inputs $iterm
+      }
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  if {[llength $inputs] > 12} {
+    return [expr {$index + [buffer_loads $block $net $inputs $master [expr {$level + 1}]]}]
+  }
+  return $index
+}
+set tree_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set tree_nets 0
+set tree_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= 24} {
+    continue
+  }
+  if {[llength [lmap iterm $loads {expr {[[$iterm getMTerm] getName] in {CLK clk} ? $iterm : [continue]}}]]} {
+    continue
+  }
+  incr tree_buffers [buffer_loads $block $net $loads $tree_master 0]
+  incr tree_nets
+}
+puts "buffer trees: $tree_buffers buffers on $tree_nets nets"
+global_connect
+detailed_placement
+
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement

@@ -46,6 +46,18 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
   -spacing [expr {$m9_pitch / 2 - $m9_width}] -offset $m9_offset -starts_with GROUND
 
+# extra VDD column 3 um left of the state macros
+# the rows there end 9.4 um past the last VDD column, and route-15's worst drop (16.6 mV, 13.5 mV of
+# it along that M1 and M2 stub) sat at its end, under clk_macro_4 beside the state macros' clock pins
+set state_edge [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set state_edge [expr {min($state_edge, [[$inst getBBox] xMin])}]
+  }
+}
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m9_pitch -number_of_straps 1 -nets VDD \
+  -offset [expr {($state_edge - [$core xMin]) / double($dbu) - 3.0 - $m7_width / 2}]
+
 # stacks kept to two cuts across and at 114 nm cut pitch, to leave M3 to M6 tracks free and to keep
 # the V6 and V8 arrays legal in the deck
 add_pdn_connect -grid core -layers {M1 M2}

@@ -131,7 +131,7 @@ if {$setup < 0 || $hold < $port_hold_margin * 1e-12 || $electrical > 0 || [lleng
   }
 
   source flow/stage_margins.tcl
-  repair_timing -setup -setup_margin $setup_margin(detailed_route)
+  repair_timing -setup -setup_margin $setup_margin(eco)
   # on route-12's routed extraction 851 of the 9,415 scan hops within one leaf net sat at 10 to 15 ps
   # of hold slack at FF, and a 15 ps margin on every path put 1,022 hold buffers on them; on route-13,
   # with 10 ps on the scan-in pins only, 256 went on functional paths
@@ -141,7 +141,7 @@ if {$setup < 0 || $hold < $port_hold_margin * 1e-12 || $electrical > 0 || [lleng
   repair_macro_input_drivers 205 20
 
   # route-2's 2,341 hold buffers cost 4.2 ps of setup in the FIR window, so setup is repaired again
-  repair_timing -setup -setup_margin $setup_margin(detailed_route)
+  repair_timing -setup -setup_margin $setup_margin(eco)
   detailed_placement
   check_placement
 

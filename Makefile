@@ -17,6 +17,7 @@ export SDC
 
 .PHONY: all synth tech floorplan pdn scan place cts route trim eco final views signoff checks check-clock check-clock-final \
   check-floorplan-final check-slvt check-scan check-reset check-reset-final check-rc check-margins check-slews \
+  check-buffer-runs \
   rc-fit rc-analysis margins image ci ci-flow check-floorplan clean-flow hold-buffers integration-figures FORCE
 all: place
 
@@ -151,7 +152,7 @@ signoff: views
 	if [ $$checks -ne 0 ]; then echo "make signoff: an own script failed"; exit $$checks; fi
 
 checks: check-clock-final check-floorplan-final check-slvt check-scan check-reset check-reset-final check-rc \
-  check-margins check-slews
+  check-margins check-slews check-buffer-runs
 
 # per-layer rc fitted to the extraction of the routed database, and setup margins per stage from the
 # slack shifts of a run; both write committed files under flow/
@@ -190,6 +191,10 @@ integration-figures: $(BUILD)/8_final.odb
 # tie nets' fanout and slew, and the switching macro inputs' slews against their views' range, at SS
 check-slews: $(BUILD)/8_final.odb
 	ODB=$< SPEF=$(BUILD)/8_final_slow.spef $(OPENROAD) -log $(BUILD)/logs/pin_slews.log flow/scripts/pin_slews.tcl
+
+# buffers and inverters in series on the worst setup paths of func at SS
+check-buffer-runs: $(BUILD)/8_final.odb
+	STAGE=final $(OPENROAD) -log $(BUILD)/logs/buffer_runs.log flow/scripts/buffer_runs.tcl
 
 check-floorplan-final: $(BUILD)/8_final.odb
 	ODB=$(BUILD)/8_final.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan_8.log flow/scripts/check_floorplan.tcl

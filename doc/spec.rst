@@ -614,6 +614,12 @@ because pdngen keeps a stack clear of every M8 shape of the other net, and wide
 M8 straps cover rails of both nets. Every macro channel has an M9 VDD and VSS
 strap over it, so rail segments that end at macros on both sides are fed.
 
+One more M7 VDD strap stands 3 um west of the state macros. The rows there end
+9.4 um past the last VDD column, and the clock buffer of the state macros'
+tap, a BUFx24 placed at the row end, drew its current along that stub of rail.
+On route-15 it read the block's worst drop, 16.6 mV on VDD, 13.5 mV of it along
+the stub.
+
 The M8 straps run over the macros. Route-1's grid had 0.14 um M8 straps in
 the rail gaps, which pdngen cut at each macro, so a macro with no bump of its
 net above it drew its current along a single M9 strap. It read 121% drop at

@@ -1,12 +1,14 @@
 # longest run of buffers and inverters in series on the worst setup paths of func at the slow corner
-# STAGE, ODB and SPEF as in flow/scripts/stage_session.tcl; PATHS paths (1,000), each to its own
-# endpoint; a run over MAX_RUN cells (6) fails unless its nets' length along the path, from the
-# run's driver to the run's last load, reaches RUN_LENGTH um (a wire that long needs its repeaters)
-# prints each path's longest run when VERBOSE is set
+# STAGE, ODB and SPEF as in flow/scripts/stage_session.tcl, PATHS paths (1,000) to distinct endpoints.
+# a run over MAX_RUN cells (6) fails unless its wire, from the driver ahead of it to the last cell's
+# load, is long enough to need them at repair_design's repeater spacing
+# VERBOSE prints each path's longest run
 source [file join [file dirname [info script]] stage_session.tcl]
+source $::env(TECH_DIR)/dont_use.tcl
 set path_count [expr {[info exists ::env(PATHS)] ? $::env(PATHS) : 1000}]
 set max_run [expr {[info exists ::env(MAX_RUN)] ? $::env(MAX_RUN) : 6}]
-set run_length [expr {[info exists ::env(RUN_LENGTH)] ? $::env(RUN_LENGTH) : 600}]
+set spacing [expr {[rsz::find_max_wire_length] * 1e6}]
+puts [format "repeater spacing of repair_design: %.1f um" $spacing]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -48,7 +50,8 @@ set worst_run 0
 set failed {}
 foreach end $ends {
   # data part only, after the launching clock pin of a flop, a clock gate or a macro
-  set pins [[$end path] pins]
+  # the path lists its pins from the endpoint back
+  set pins [lreverse [[$end path] pins]]
   set first 0
   for {set k 0} {$k < [llength $pins]} {incr k} {
     set iterm [sta::sta_to_db_pin [lindex $pins $k]]
@@ -101,7 +104,7 @@ foreach end $ends {
     puts [format "%3d cells %7.1f um  slack %7.1f ps  %s: %s" $count $best_length \
       [expr {[$end slack] * 1e12}] $endpoint [join $best " "]]
   }
-  if {$count > $max_run && $best_length < $run_length} {
+  if {$count > $max_run && $best_length < ($count - 1) * $spacing} {
     lappend failed [format "%d cells over %.1f um to %s (slack %.1f ps): %s .. %s" $count $best_length $endpoint \
       [expr {[$end slack] * 1e12}] [lindex $best 0] [lindex $best end]]
   }
@@ -115,7 +118,7 @@ foreach line [lrange $failed 0 19] {
   puts "over $max_run: $line"
 }
 if {[llength $failed]} {
-  puts "buffer runs: FAIL ([llength $failed] paths with a run over $max_run cells shorter than $run_length um)"
+  puts "buffer runs: FAIL ([llength $failed] paths with a run over $max_run cells on a wire too short to need it)"
   exit 1
 }
 puts "buffer runs: pass"

@@ -17,7 +17,9 @@ unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 # global route
-set_global_routing_layer_adjustment M2 0.5
+# M2 is held to 0.3 of its tracks, because with 0.5 the global route put 1.68 times the detailed
+# route's M2 wire there (route-6), on M2's low fitted capacitance, and read the data wires light
+set_global_routing_layer_adjustment M2 0.7
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.2
 global_route -congestion_report_file $::env(BUILD_DIR)/logs/7_congestion.rpt -congestion_iterations 100
@@ -27,7 +29,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+# slew and capacitance are held 30% inside their limits, because extraction reads the long data wires
+# about a third above the global route (route-13: an AO22x1 at 262 ps here and 396 ps extracted)
+repair_design -slew_margin 30 -cap_margin 30
 source flow/stage_margins.tcl
 repair_timing -setup -setup_margin $setup_margin(global_route)
 unset_dont_use $hold_buffers

@@ -10,7 +10,7 @@ read_sdc $::env(SDC)
 source $::env(TECH_DIR)/dont_use.tcl
 source $::env(TECH_DIR)/layers.tcl
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M2 0.7
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.2
 source $::env(TECH_DIR)/wire_rc.tcl

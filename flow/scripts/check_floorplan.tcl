@@ -282,6 +282,15 @@ if {![regexp -- {-signal M2-M7} $layers]} {
 }
 # M7 straps may only stand under an M9 strap of their own net, in the via stack columns
 set wrong_layer 0
+# the one extra VDD column of flow/pdn.tcl, 3 um west of the state macros
+set state_edge [$block getDieArea]
+set state_edge [$state_edge xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set state_edge [expr {min($state_edge, [[$inst getBBox] xMin])}]
+  }
+}
+set extra_columns 0
 foreach net {VDD VSS} {
   set m9_spans {}
   foreach swire [[$block findNet $net] getSWires] {
@@ -317,16 +326,25 @@ foreach net {VDD VSS} {
           }
         }
       }
+      if {!$covered && $net eq "VDD" && $layer eq "M7" && [$wire xMax] <= $state_edge - 2.5 * $dbu &&
+        [$wire xMin] >= $state_edge - 3.5 * $dbu} {
+        incr extra_columns
+        set covered 1
+      }
       if {!$covered} {
         incr wrong_layer
       }
     }
   }
 }
+if {$extra_columns > 1} {
+  miss "$extra_columns M7 VDD straps west of the state macros, where flow/pdn.tcl puts one"
+  incr wrong_layer
+}
 if {$wrong_layer} {
   miss "$wrong_layer supply straps on M3 to M7 outside the M9 strap columns"
 } else {
-  pass "supply straps on M1, M2, M8 and M9, and on M7 only under M9 straps"
+  pass "supply straps on M1, M2, M8 and M9, and on M7 only under M9 straps or in the VDD column west of the state macros"
 }
 
 # scan chains

@@ -377,9 +377,13 @@ repair makes; on route-13 such a cell left 238.3 ps at
 macro's views. Any other driver whose macro input reads over 205 ps in the
 view is upsized one step (``flow/scripts/upsize.tcl``, shared with the ECO's
 slew repair).
-Slew and
-capacitance are repaired with 10% margin, and the threshold-swap step moves
-drivers above 95% of the 320 ps slew limit to SLVT.
+Slew and capacitance are repaired with 10% margin at placement, after the
+tree and in the ECO, and the threshold-swap step moves drivers above 95% of
+the 320 ps slew limit to SLVT. At global route the margin is 30%, because
+extraction reads the long data wires about a third above the global route's
+estimate, and the global route holds M2 to 0.3 of its tracks (adjustment
+0.7), because with 0.5 it put 1.68 times the detailed route's M2 wire there
+(``runs/rc_correlation.rst``), where the fitted capacitance is lowest.
 
 Stages
 ------
@@ -482,8 +486,8 @@ included. The threshold-swap
 step reads ``7_eco_route.odb`` and its extraction and leaves them unchanged,
 so it can be run again alone on them.
 
-Scan order, ties and port buffers
----------------------------------
+Scan order, ties, port buffers and wide nets
+--------------------------------------------
 
 The scan stage stitches a first order on a quick placement, in strips of
 equal flop count, so that placement and the tree stage see complete chains.
@@ -507,6 +511,19 @@ buffer that the placer left more than 20 um from its pin back to the pin, and
 repair then buffers the net behind it, because with the design's maximum
 transition in the constraints a far output buffer leaves the port's slew over
 320 ps.
+
+Before ``repair_design``, every data net with more than 24 loads gets a buffer
+tree. Its loads are split by location as the tie nets are, into groups of at
+most 12 pins within 20 um, each group is driven by a BUFx2 at its centre, and
+the buffers' inputs are split again, without the span limit, until the driver
+sees at most 12. Nets that reach a clock pin are left to the tree stage. Left
+to itself, ``repair_design`` buffers a wide net along its Steiner tree from
+the far end and leaves a chain. On route-15 that put 17 buffers in series on
+the holding register's enable in ``asrc_in``, 540 ps of the worst path, and
+10 on the select of the coefficient read mux. ``make check-buffer-runs``
+(``flow/scripts/buffer_runs.tcl``) fails when a path among the 1,000 worst of
+``func`` at SS holds a run of more than 6 buffers and inverters on a wire too
+short to need them at ``repair_design``'s repeater spacing (140.9 um).
 
 Clock slew at TT
 ----------------

@@ -246,3 +246,32 @@ grounded every coupling below 0.1 fF, so the coupling shares understate many
 small couplings, although the totals are unchanged. The slack of the refit
 was read on route-6's tree database, not on a build placed and routed with
 those values.
+
+Route-16
+--------
+
+Route-16 (commit bd8c410) holds M2 to 0.3 of its tracks at global route. The
+RC script read 48.9% of 7,053 nets within 10% and a post-CTS gap of 24.0 ps
+(12.3 ps after the tree against 36.3 ps at sign-off). ``make rc-analysis`` on
+its build splits the error as follows:
+
+.. code-block:: text
+
+   ratio                                within10%  median     p10     p90 sd of ln
+   global route / extraction (G/X)          48.9%   1.032   0.869   1.444    0.196
+   (a) global / routed length (G/R)         93.7%   1.015   0.997   1.067    0.044
+   (b) routed / extraction (R/X)            49.5%   1.000   0.853   1.418    0.196
+   variance of ln(G/X): (a) 5 %, (b) 100 %, covariance -5 %
+
+   layer  global um  routed um  global%  routed%   c fF/um
+   M2         31516      21118     10.0      6.9    0.1154
+   M3         88064      89157     28.0     29.3    0.1649
+   M4         86277      86199     27.5     28.3    0.1682
+
+Part a rose from 89.5% to 93.7%, and the global route's M2 on these nets fell
+from 1.68 to 1.49 times the detailed route's. Part b, the extracted
+capacitance per um, is where it was (49.5%), so the correlation moved by under
+one point. The M2 capacitance in ``flow/rc_fit.tcl`` was fitted with the old
+M2 share and was not fitted again. The post-CTS gap grew from 4.0 to 24.0 ps
+because the ECO now repairs to 30 ps while the tree stage repairs to 10 ps; it
+is still within its 25 ps.

@@ -183,7 +183,7 @@ from that command, with every own script passing, signs the block off.
 | `make cts`, `make route`, `make trim`, `make eco`, `make final` | clock tree, routing, delay buffers ahead of early SRAM clock taps, ECO on the routed database, fill, extraction and GDS |
 | `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in `build/handoff/` |
 | `make signoff` | all of the above, the sign-off command and the own scripts |
-| `make checks` | the own scripts: clock insertion and skew, floorplan and scan targets, SLVT share, scan shift and four-state reset simulations, RC correlation, stage margins, tie nets and macro input slews |
+| `make checks` | the own scripts: clock insertion and skew, floorplan and scan targets, SLVT share, scan shift and four-state reset simulations, RC correlation, stage margins, tie nets and macro input slews, buffer runs on the worst setup paths |
 | `make hold-buffers` | hold buffers of each stage by the pins that they serve |
 | `make integration-figures` | the layout figures of the integration notes |
 | `make rc-analysis` | splits the RC correlation's error into route length and capacitance per um |

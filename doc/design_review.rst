@@ -6,7 +6,7 @@ design work, by reviewers who had no part in it. A second reading of the plan
 added the cases C1 to C6, and the first gate-level runs of sign-off added C7.
 The cases D1 to D6 were found by reading the records of route-6, D7 on
 run route-9, D8 to D10 on a clean rebuild of release 1.1, and D11 and D12 on
-run route-12. Each finding below was worked through the plan and the kit's
+run route-12, and D13 and D14 on run route-15. Each finding below was worked through the plan and the kit's
 views, and the specification carries its fix. The test or run named
 in the last column is the one that shows the fault would be caught.
 
@@ -272,9 +272,22 @@ in the last column is the one that shows the fault would be caught.
        on long data wires (``coef_access_addr[8]`` to ``coef_access_wdata``,
        ``div_done`` to ``u_divider``), which only the ECO won back.
      - minor
-     - Open: the global route's repair reads those wires' capacitance about a
-       third low (``runs/rc_correlation.rst``); its remedy is listed in
-       ``doc/flow.rst`` (Stage margins). A slew margin of 30% at global
-       route, measured to the detailed route after route-15, left −26.7 ps
-       there (−67.9 ps with 10%) and is not yet in the flow.
-     - ``flow/scripts/stage_paths.py`` (route-12)
+     - Placement builds buffer trees on wide data nets, and global route
+       repairs slew and capacitance 30% inside their limits with M2 held to
+       0.3 of its tracks. On route-16 the detailed route read +28.4 ps
+       against +24.4 ps at global route.
+     - ``flow/scripts/stage_margins.tcl`` (route-16)
+   * - D13
+     - ``repair_design`` left chains of up to 17 buffers in series on wide
+       nets (``hold_load``, 540 ps of route-15's worst path).
+     - serious
+     - Buffer trees at placement. On route-16 one path of the 1,000 worst
+       holds a run of 7 (two trees joined by a logic inverter); the rest
+       hold 5 at most. Open for that path.
+     - ``flow/scripts/buffer_runs.tcl`` (route-15, route-16)
+   * - D14
+     - The worst VDD drop (2.37%, route-15) sat at the end of a rail stub
+       9.4 um past the last VDD column, under the state macros' tap buffer.
+     - minor
+     - One more M7 VDD strap west of the state macros; route-16 read 1.89%.
+     - sign-off ir (route-16)

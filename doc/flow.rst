@@ -266,87 +266,73 @@ least, and the script writes the file. Given ``SLACKS`` and ``SLACKS_FROM``,
 it takes a recorded run's slacks instead. ``make check-margins`` measures a
 later run the same way and fails when a stage loses more than its margin.
 
-The margins in use were derived from route-11's slacks, the first run with the
-present tree and trim stage (commit 96dbaed). Placement fell from 20 ps
-(route-1) to 10 ps, and the others stayed at 10 ps. Route-12 was built with
-them and checked against them:
+The ECO sets the final slack, so its margin follows another rule: the 25 ps
+of setup that the block keeps at sign-off, plus what the ECO's own reroute,
+extraction and threshold swaps lost on the run, taken against the margin that
+the run's ECO used, rounded up to 5 ps. The margins in use were derived from
+route-15's slacks (place 9.4, tree 11.0, global route 10.1, detailed route
+−67.8, final 7.0 ps), where the ECO repaired to 10 ps and sign-off read
+7.0 ps, which gives 30 ps for the ECO and 10 ps for every other stage.
+Route-16 was built with them and checked against them:
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - used by
-     - slack, route-11 (ps)
-     - lost, route-11 (ps)
      - margin (ps)
-     - slack, route-12 (ps)
-     - lost, route-12 (ps)
+     - slack, route-16 (ps)
+     - lost, route-16 (ps)
    * - placement
      - ``flow/place.tcl``
-     - 19.9
-     - 5.8
-     - 10
-     - 9.4
-     - −1.0
-   * - clock tree
-     - ``flow/cts.tcl``
-     - 11.1
-     - −3.0
      - 10
      - 11.0
-     - 0.6
+     - −25.3
+   * - clock tree
+     - ``flow/cts.tcl``
+     - 10
+     - 12.3
+     - −24.0
    * - global route
      - ``flow/route.tcl``
-     - 13.5
-     - −0.6
      - 10
-     - 10.1
-     - −0.3
+     - 24.4
+     - −11.9
    * - detailed route
-     - ``flow/eco.tcl``
-     - −40.8
-     - −54.9
+     - (none)
      - 10
-     - −67.8
-     - −78.2
+     - 28.4
+     - −7.9
+   * - ECO
+     - ``flow/eco.tcl``
+     - 30
+     - 36.3 (final)
+     - −6.3
    * - final
      -
-     - 14.1
      -
-     -
-     - 10.4
+     - 36.3
      -
 
-A negative loss means that the slack rose by the end. The detailed-route slack
-is that of the route before the trim stage and the ECO, and the ECO repairs on
-the routed extraction with its margin, so the final slack comes out near that
-margin (route-12: 10.4 ps against 10 ps; route-13, whose stages to the
-trim stage gave route-12's slacks, 6.8 ps, and its check passed as well). On route-12 the detailed route lost
-78 ps against the global route. ``flow/scripts/stage_paths.py`` lays the loss
-to the data wires: over the 200 worst routed endpoints the launch and capture
-clocks both arrive 8 to 11 ps earlier, and the data paths take 16 ps longer on
-average and 45 to 107 ps longer on the worst, where a small gate drives a long
-wire whose extracted capacitance lies about a third above the global route's
-estimate (``runs/route.rst``, route-12). The clock tree and the trim stage are
-not the cause. The part that belongs to an earlier stage is the global
-route's repair, which sizes and buffers those wires on the low estimate. It is
-still open: the next step is to repair at global route with the wire
-capacitance raised on long nets, or with a setup margin there equal to the
-loss that extraction shows, judged at global route against the routed worst
-paths.
+A negative loss means that the slack rose by the end. The detailed-route
+slack is that of the route before the trim stage and the ECO. On route-16
+the detailed route gained 4.0 ps on the global route, where route-15 lost
+78 ps: the buffer trees removed the chains whose wires the global route read
+light, and the global route's 30% slew and capacitance margin sizes the
+drivers of long wires for what extraction reads (``runs/route.rst``,
+route-16). Derived from route-16 the margins stay at 10 ps and the ECO's
+falls to 25 ps, because its threshold swaps gained 6.3 ps over its repair.
 
 What a new block built with this flow must keep:
 
 - after placement and after the clock tree, 10 ps of setup on the placement
-  estimate, because neither stage lost more than 5.8 ps by the end on
-  route-11 or route-12, and 10 ps is the rule's floor;
-- after global route, 10 ps of setup on the global-route estimate, and the
-  knowledge that the detailed route will read long data wires 50 to 100 ps
-  slower until the ECO repairs them: a block with no ECO needs that much
-  margin at global route;
-- after the ECO, its 10 ps margin at SS; the fresh route after the ECO's
-  repair costs some of it, and the threshold-swap step wins part back
-  (route-12: +10.4 ps, route-13: +6.8 ps, route-15: +7.0 ps at sign-off);
+  estimate; on route-16 neither stage lost slack by the end;
+- after global route, 10 ps of setup on the global-route estimate, with
+  slew and capacitance repaired 30% inside their limits; the detailed route
+  then reads about the same slack (route-16: +24.4 ps global, +28.4 ps
+  routed, 12.8 ps lost on the same tree with the older settings);
+- after the ECO, its repair margin of the sign-off target plus the ECO's own
+  loss, 30 ps for this block, which gave +36.3 ps at sign-off on route-16;
 - hold margins as below.
 
 Hold is repaired with fixed margins in the stages: 5 ps after the clock tree

@@ -5,7 +5,7 @@ The block ``asrc`` is delivered to the chip as one hard macro in ASAP7. It
 carries its own power grid up to M9 and sits under the chip's bump array,
 which feeds that grid from above. Signal pins lie on the south, west and east
 edges of the die, and the chip routes nothing across the block. Every figure below
-was measured on run route-15 (commit 46b69d1), the final layout of release 1.2: the layout's
+was measured on run route-16 (commit bd8c410), the final layout of release 1.3: the layout's
 by ``make integration-figures`` (``flow/scripts/integration_figures.tcl``),
 and sign-off's, as its report gives them, by
 ``flow/scripts/integration_report.py``. Figures
@@ -18,7 +18,7 @@ Abstract
 The die is 251.856 by 226.800 um (57,121 um²) with its origin at the
 southwest corner, and the core lies 2.16 um inside every edge. The
 abstract obstructs M1 to M9 and the threshold implant layers over the whole
-block, from the origin to 225.875 um north, which leaves only a 0.925 um strip
+block, from the origin to 225.539 um north, which leaves only a 0.925 um strip
 along the north edge where the block has no shape. The chip
 therefore reaches every signal pin from outside the die edge, and its own
 routes and straps go around the block.
@@ -106,7 +106,7 @@ buffer drives four taps, each the root of a balanced SLVT tree over a quarter
 of the registers, and the feeders of the clock gates and SRAM clock buffers.
 The trunk's root buffer stands at (4.0, 3.0) um and its end buffer at
 (123.0, 82.3) um, 198.3 um apart along the axes, and at SS on the final
-extraction the clock leaves the end buffer 120.9 ps after it reaches the pin.
+extraction the clock leaves the end buffer 123.6 ps after it reaches the pin.
 
 The chip's tree must treat the ``clk`` pin as a sink with an insertion delay
 equal to the block's mean clock arrival at its registers, so that the block's
@@ -123,13 +123,13 @@ arrival with a ``BUFx2_ASAP7_75t_R`` driving the clock pin.
      - TT
      - FF
    * - ``clk``
-     - 246.1 ps
-     - 202.7 ps
-     - 180.8 ps
+     - 247.0 ps
+     - 203.5 ps
+     - 181.3 ps
    * - ``pclk``
-     - 216.3 ps
-     - 157.7 ps
-     - 127.6 ps
+     - 220.1 ps
+     - 160.2 ps
+     - 129.3 ps
 
 The spread of the port registers around the mean arrival belongs to the
 block. It must stay within 50 ps and was 22.9 ps at SS. The
@@ -242,8 +242,8 @@ and ``scan_mode`` are held at 0 in ``func`` and are not timed. In ``shift``
 every signal port has 0 to 4.5 ns against its clock at 10 ns.
 
 Every port budget was met in both modes at every corner. The
-block's worst setup slack, +7.0 ps (``func``, SS), lay on an internal path,
-and its worst hold slack was +7.7 ps beyond the 8 ps of uncertainty (FF).
+block's worst setup slack, +36.3 ps (``func``, SS), lay on an internal path,
+and its worst hold slack was +6.6 ps beyond the 8 ps of uncertainty (FF).
 
 Power
 -----
@@ -285,7 +285,7 @@ needs the drop judged again with its own points.
 The block's budget is a static drop of 2.5% of the supply on each rail, from
 the feed points on its M9 straps to its cells. The chip's own drop from the
 bumps to those straps is outside this budget and must be budgeted by the
-chip. Sign-off read 2.37% (16.6 mV) on VDD and 1.87% (13.1 mV) on VSS at
+chip. Sign-off read 1.89% (13.2 mV) on VDD and 1.86% (13.0 mV) on VSS on route-16 at
 0.70 V, both estimates.
 
 The macros have a typical view only, so sign-off counts each at a fixed

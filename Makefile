@@ -17,7 +17,7 @@ export SDC
 
 .PHONY: all synth tech floorplan pdn scan place cts route trim eco final views signoff checks check-clock check-clock-final \
   check-floorplan-final check-slvt check-scan check-reset check-reset-final check-rc check-margins check-slews \
-  check-buffer-runs \
+  check-buffer-runs check-spares \
   rc-fit rc-analysis margins image ci ci-flow check-floorplan clean-flow hold-buffers integration-figures FORCE
 all: place
 
@@ -64,7 +64,7 @@ $(BUILD)/4_scan.odb: $(STAMPS)/scan.hash
 	$(OPENROAD) -log $(BUILD)/logs/4_scan.log flow/scan.tcl
 scan: $(BUILD)/4_scan.odb
 
-$(STAMPS)/place.hash: FORCE flow/place.tcl flow/stage_margins.tcl $(BUILD)/4_scan.odb $(SDC) $(TECH_FILES)
+$(STAMPS)/place.hash: FORCE flow/place.tcl flow/spares.tcl flow/scripts/netlist_walk.tcl flow/stage_margins.tcl $(BUILD)/4_scan.odb $(SDC) $(TECH_FILES)
 	$(stamp)
 $(BUILD)/5_place.odb: $(STAMPS)/place.hash
 	$(OPENROAD) -log $(BUILD)/logs/5_place.log flow/place.tcl
@@ -152,7 +152,7 @@ signoff: views
 	if [ $$checks -ne 0 ]; then echo "make signoff: an own script failed"; exit $$checks; fi
 
 checks: check-clock-final check-floorplan-final check-slvt check-scan check-reset check-reset-final check-rc \
-  check-margins check-slews check-buffer-runs
+  check-margins check-slews check-buffer-runs check-spares
 
 # per-layer rc fitted to the extraction of the routed database, and setup margins per stage from the
 # slack shifts of a run; both write committed files under flow/
@@ -195,6 +195,10 @@ check-slews: $(BUILD)/8_final.odb
 # buffers and inverters in series on the worst setup paths of func at SS
 check-buffer-runs: $(BUILD)/8_final.odb
 	STAGE=final $(OPENROAD) -log $(BUILD)/logs/buffer_runs.log flow/scripts/buffer_runs.tcl
+
+# spare cells: reach of the spare flops from every register, flavour, placement status and ties
+check-spares: $(BUILD)/8_final.odb
+	ODB=$< $(OPENROAD) -log $(BUILD)/logs/spare_cells.log flow/scripts/spare_cells.tcl
 
 check-floorplan-final: $(BUILD)/8_final.odb
 	ODB=$(BUILD)/8_final.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan_8.log flow/scripts/check_floorplan.tcl

@@ -406,7 +406,7 @@ proc scan_hold_risk {label} {
   set risk 0
   set worst Inf
   foreach inst [$::block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       set slack [get_property [get_pins [$inst getName]/SI] slack_min]
       if {$slack ne "" && $slack < 15.0} {
         incr risk
@@ -419,9 +419,10 @@ proc scan_hold_risk {label} {
   puts [format "scan-in pins under 15 ps of hold slack %s: %d, worst %.1f ps" $label $risk $worst]
 }
 scan_hold_risk "in the scan stage's order"
+# spare flops stay off the chains
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend scan_flops $inst
   }
 }

@@ -111,6 +111,9 @@ foreach tie [$block getInsts] {
 puts "tie cells: $tie_cells"
 global_connect
 
+source flow/spares.tcl
+global_connect
+
 # buffer trees on wide nets
 # repair_design buffers a wide net along its steiner tree from the far end and leaves a chain
 # (route-15: 17 buffers in series on hold_load, 540 ps of the worst path). the loads of each data net
@@ -172,6 +175,16 @@ foreach net [$block getNets] {
 puts "buffer trees: $tree_buffers buffers on $tree_nets nets"
 global_connect
 detailed_placement
+
+# spares held where legalization put them
+# FIRM keeps every later legalization off them, and dont_touch keeps repair from sizing or removing
+# the gates; the flops stay free of dont_touch, which stops the tree builder (ODB-0370)
+foreach cell $spare_cells {
+  $cell setPlacementStatus FIRM
+  if {![[$cell getMaster] isSequential]} {
+    $cell setDoNotTouch 1
+  }
+}
 
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10

@@ -24,9 +24,16 @@ if {[info exists ::env(NETLIST_ONLY)]} {
 }
 
 # chains, walked back from each scan_out through the SI pins
+# spare flops keep off the chains, with scan enable tied low
 set scan_flops [dict create]
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+  } else {
     dict set scan_flops $inst ""
   }
 }
@@ -65,6 +72,10 @@ for {set index 0} {$index < 16} {incr index} {
     set master [[$inst getMaster] getName]
     switch -glob $master {
       SDF* {
+        if {![dict exists $scan_flops $inst]} {
+          fail "chain $index: runs through spare flop [$inst getName]"
+          break
+        }
         if {[dict get $scan_flops $inst] eq $index} {
           fail "chain $index: loops back to [$inst getName]"
           break
@@ -135,6 +146,14 @@ dict for {flop chain} $scan_flops {
 if {[llength $stray]} {
   fail "[llength $stray] scan flops on no chain, first [lindex $stray 0]"
 }
+foreach flop $spare_flops {
+  set enable [[$flop findITerm SE] getNet]
+  set driver [expr {$enable eq "NULL" ? "" : [driver_of $enable]}]
+  if {$driver eq "" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+    fail "spare flop [$flop getName] has its scan enable on [expr {$enable eq "NULL" ? "no net" : [$enable getName]}]"
+  }
+}
+puts "spare flops off the chains: [llength $spare_flops]"
 
 if {$failures} {
   file delete $out/chains.txt

@@ -78,7 +78,7 @@ proc tree_walk {net x_name y_name} {
           lappend items [list tree [$output getNet] $ix $iy]
         }
       }
-    } elseif {[string match SDFH* $master] && $pin eq "CLK"} {
+    } elseif {[string match SDFH* $master] && $pin eq "CLK" && ![string match spare_* [$inst getName]]} {
       lappend items [list flop $inst $ix $iy]
     }
   }

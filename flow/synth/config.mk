@@ -5,7 +5,8 @@ export DESIGN_NAME     = asrc
 export DESIGN_NICKNAME = asrc
 
 # sources
-export VERILOG_FILES       = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES       = $(sort $(wildcard $(RTL_DIR)/*.sv))
 export SDC_FILE            = $(PROJECT_DIR)/constraints/asrc_func.sdc
 export SYNTH_HDL_FRONTEND  = slang
 

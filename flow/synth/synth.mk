@@ -1,4 +1,7 @@
-SYNTH_WORK = $(abspath build/work/syn)
+# the eco's patched copy is synthesized with its own RTL_DIR, SYNTH_OUT and SYNTH_WORK
+RTL_DIR ?= rtl
+SYNTH_OUT ?= build/synth
+SYNTH_WORK ?= $(abspath build/work/syn)
 SYNTH_RESULTS = $(SYNTH_WORK)/results/asap7/asrc/base
 SYNTH_REPORTS = $(SYNTH_WORK)/reports/asap7/asrc/base
 
@@ -7,14 +10,14 @@ SYNTH_REPORTS = $(SYNTH_WORK)/reports/asap7/asrc/base
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 .PHONY: synth
-synth: build/synth/asrc.v
+synth: $(SYNTH_OUT)/asrc.v
 
-build/synth/asrc.v: $(wildcard rtl/*.sv) constraints/asrc_func.sdc flow/synth/config.mk flow/synth/synth.tcl flow/synth/synth.mk
+$(SYNTH_OUT)/asrc.v: $(wildcard $(RTL_DIR)/*.sv) constraints/asrc_func.sdc flow/synth/config.mk flow/synth/synth.tcl flow/synth/synth.mk
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/synth/config.mk) WORK_HOME=$(SYNTH_WORK) \
-	  NUM_CORES=4 DONT_USE_CELLS='$(SYNTH_DONT_USE)' clean_synth synth
-	mkdir -p build/synth
-	cp $(SYNTH_RESULTS)/1_synth.odb build/synth/asrc.odb
-	cp $(SYNTH_REPORTS)/synth_stat.txt build/synth/synth_stat.txt
+	  RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=4 DONT_USE_CELLS='$(SYNTH_DONT_USE)' clean_synth synth
+	mkdir -p $(SYNTH_OUT)
+	cp $(SYNTH_RESULTS)/1_synth.odb $(SYNTH_OUT)/asrc.odb
+	cp $(SYNTH_REPORTS)/synth_stat.txt $(SYNTH_OUT)/synth_stat.txt
 	cp $(SYNTH_RESULTS)/1_2_yosys.v $@
 
 .PHONY: tech

@@ -15,7 +15,7 @@ export BUILD_DIR = $(BUILD)
 export NETLIST
 export SDC
 
-.PHONY: all synth tech floorplan pdn scan place cts route trim eco final views signoff checks check-clock check-clock-final \
+.PHONY: all synth tech floorplan pdn scan place cts route trim eco final views signoff signoff-base checks check-clock check-clock-final \
   check-floorplan-final check-slvt check-scan check-reset check-reset-final check-rc check-margins check-slews \
   check-buffer-runs check-spares \
   rc-fit rc-analysis margins image ci ci-flow check-floorplan clean-flow hold-buffers integration-figures FORCE
@@ -145,14 +145,107 @@ views: $(BUILD)/8_final.odb
 # sign-off: the command in both modes at every corner, then the project's own scripts, each of which
 # runs even when an earlier one fails, so one run gives every verdict; the target then fails when the
 # command's verdict was FAIL (exit 1) or ERROR (exit 2), or when an own script failed
-signoff: views
+# release 1.4 and eco 1 in turn, each run whatever the other gave
+signoff:
+	@status=0; $(MAKE) signoff-base || status=$$?; $(MAKE) signoff-eco1 || status=$$?; exit $$status
+
+signoff-base: views
 	@verdict=0; signoff run signoff/asrc.toml -j 8 --record --out build/signoff/asrc || verdict=$$?; \
 	checks=0; $(MAKE) -k checks || checks=$$?; \
-	if [ $$verdict -ne 0 ]; then echo "make signoff: signoff run exited $$verdict (FAIL or ERROR)"; exit $$verdict; fi; \
-	if [ $$checks -ne 0 ]; then echo "make signoff: an own script failed"; exit $$checks; fi
+	if [ $$verdict -ne 0 ]; then echo "make signoff-base: signoff run exited $$verdict (FAIL or ERROR)"; exit $$verdict; fi; \
+	if [ $$checks -ne 0 ]; then echo "make signoff-base: an own script failed"; exit $$checks; fi
 
 checks: check-clock-final check-floorplan-final check-slvt check-scan check-reset check-reset-final check-rc \
   check-margins check-slews check-buffer-runs check-spares
+
+# eco 1: STATUS.DRAINED, a metal-only change on release 1.4's final database
+# the patches go on a copy of the released RTL, testbenches, cases and design.json, whose paths then
+# lead into the copy; the copy's synthesis is the netlist that equivalence proves the eco against
+ECO1 = build/eco1
+ECO1_BUILD = $(ECO1)/asrc
+ECO1_HANDOFF = $(ECO1)/handoff
+.PHONY: eco1-copy eco1-synth eco1 eco1-final eco1-views signoff-eco1 eco1-checks eco1-check-clock eco1-check-scan \
+  eco1-check-reset eco1-check-slvt eco1-check-slews eco1-check-spares eco1-check-floorplan
+
+$(STAMPS)/eco1_copy.hash: FORCE design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(sort $(shell find tests/cases -type f)) \
+  eco/eco1_rtl.patch eco/eco1_test.patch
+	$(stamp)
+$(ECO1)/design.json: $(STAMPS)/eco1_copy.hash
+	rm -rf $(ECO1)/rtl $(ECO1)/tb $(ECO1)/tests $@
+	mkdir -p $(ECO1)/tests
+	cp -r rtl tb $(ECO1)/
+	cp -r tests/cases $(ECO1)/tests/
+	patch -s -d $(ECO1) -p1 < eco/eco1_rtl.patch
+	patch -s -d $(ECO1) -p1 < eco/eco1_test.patch
+	sed -e 's|"rtl/|"$(ECO1)/rtl/|; s|"tb/|"$(ECO1)/tb/|; s|"tests/cases"|"$(ECO1)/tests/cases"|' \
+	  -e 's|"\(+test=[^"]*\)"|"\1 +cases=$(ECO1)/tests/cases"|' design.json > $@.new
+	mv $@.new $@
+eco1-copy: $(ECO1)/design.json
+
+$(ECO1)/synth/asrc.v: $(ECO1)/design.json $(wildcard flow/synth/*) $(SDC)
+	$(MAKE) -f flow/synth/synth.mk RTL_DIR=$(ECO1)/rtl SYNTH_OUT=$(ECO1)/synth SYNTH_WORK=$(abspath $(ECO1)/work/syn) -B $@
+eco1-synth: $(ECO1)/synth/asrc.v
+
+$(STAMPS)/eco1.hash: FORCE flow/eco1.tcl flow/scripts/netlist_walk.tcl $(BUILD)/8_final.odb $(ECO1)/synth/asrc.v $(SDC) \
+  $(TECH_FILES)
+	$(stamp)
+$(ECO1_BUILD)/7_eco.odb: $(STAMPS)/eco1.hash
+	@mkdir -p $(ECO1_BUILD)/logs
+	BASE_DB=$(BUILD)/8_final.odb ECO_NETLIST=$(ECO1)/synth/asrc.v ECO_DIR=$(ECO1_BUILD) \
+	  $(OPENROAD8) -log $(ECO1_BUILD)/logs/eco1.log flow/eco1.tcl
+eco1: $(ECO1_BUILD)/7_eco.odb
+
+$(STAMPS)/eco1_final.hash: FORCE flow/final.tcl $(ECO1_BUILD)/7_eco.odb $(BUILD)/8_final.sdc $(TECH_FILES)
+	$(stamp)
+$(ECO1_BUILD)/8_final.odb: $(STAMPS)/eco1_final.hash
+	cp $(BUILD)/8_final.sdc $(ECO1_BUILD)/8_final.sdc
+	BUILD_DIR=$(ECO1_BUILD) $(OPENROAD) -log $(ECO1_BUILD)/logs/8_final.log flow/final.tcl
+	BUILD_DIR=$(ECO1_BUILD) VIEW_CORNER=slow $(OPENROAD) -log $(ECO1_BUILD)/logs/8_view_slow.log flow/final.tcl
+	BUILD_DIR=$(ECO1_BUILD) VIEW_CORNER=fast $(OPENROAD) -log $(ECO1_BUILD)/logs/8_view_fast.log flow/final.tcl
+eco1-final: $(ECO1_BUILD)/8_final.odb
+
+eco1-views: $(ECO1_BUILD)/8_final.odb
+	@mkdir -p $(ECO1_HANDOFF)
+	cp $(ECO1_BUILD)/8_final.gds $(ECO1_HANDOFF)/asrc.gds
+	cp $(ECO1_BUILD)/8_final.lef $(ECO1_HANDOFF)/asrc.lef
+	cp $(ECO1_BUILD)/8_final.v $(ECO1_HANDOFF)/asrc.v
+	for corner in slow fast; do \
+	  cp $(ECO1_BUILD)/8_final_$$corner.lib $(ECO1_HANDOFF)/asrc_$$corner.lib; \
+	  cp $(ECO1_BUILD)/8_final_$$corner.spef $(ECO1_HANDOFF)/asrc_$$corner.spef; \
+	  for mode in func shift; do \
+	    BUILD_DIR=$(ECO1_BUILD) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) \
+	      -log $(ECO1_BUILD)/logs/8_view_$${mode}_$$corner.log flow/view_sdc.tcl || exit 1; \
+	    cp $(ECO1_BUILD)/8_view_$${mode}_$$corner.sdc $(ECO1_HANDOFF)/asrc_$${mode}_$$corner.sdc; \
+	  done; \
+	done
+	ls -l $(ECO1_HANDOFF)
+
+signoff-eco1: eco1-views
+	@verdict=0; signoff run signoff/asrc_eco1.toml -j 8 --record --out build/signoff/asrc_eco1 || verdict=$$?; \
+	checks=0; $(MAKE) -k eco1-checks || checks=$$?; \
+	if [ $$verdict -ne 0 ]; then echo "make signoff-eco1: signoff run exited $$verdict (FAIL or ERROR)"; exit $$verdict; fi; \
+	if [ $$checks -ne 0 ]; then echo "make signoff-eco1: an own script failed"; exit $$checks; fi
+
+# the own scripts on the eco's database, with the patched testbenches and the patched RTL's netlist
+eco1-checks: eco1-check-clock eco1-check-scan eco1-check-reset eco1-check-slvt eco1-check-slews eco1-check-spares \
+  eco1-check-floorplan
+eco1-check-clock: $(ECO1_BUILD)/8_final.odb
+	ODB=$< SPEF_SLOW=$(ECO1_BUILD)/8_final_slow.spef SPEF_FAST=$(ECO1_BUILD)/8_final_fast.spef \
+	  $(OPENROAD) -log $(ECO1_BUILD)/logs/clock_8.log flow/scripts/clock_report.tcl
+eco1-check-scan: $(ECO1_BUILD)/8_final.odb
+	ODB=$< BENCH_DIR=$(ECO1)/tb CHECK_DIR=build/checks/eco1_scan python3 flow/scripts/gate_sim.py scan
+eco1-check-reset: $(ECO1)/synth/asrc.v $(ECO1_BUILD)/8_final.odb
+	NETLIST=$(ECO1)/synth/asrc.v BENCH_DIR=$(ECO1)/tb CHECK_DIR=build/checks/eco1_reset python3 flow/scripts/gate_sim.py reset
+	ODB=$(ECO1_BUILD)/8_final.odb BENCH_DIR=$(ECO1)/tb CHECK_DIR=build/checks/eco1_reset_final \
+	  python3 flow/scripts/gate_sim.py reset
+eco1-check-slvt: $(ECO1_BUILD)/8_final.odb
+	openroad -no_init -no_splash -python -exit flow/scripts/vt_share.py $<
+eco1-check-slews: $(ECO1_BUILD)/8_final.odb
+	ODB=$< SPEF=$(ECO1_BUILD)/8_final_slow.spef $(OPENROAD) -log $(ECO1_BUILD)/logs/pin_slews.log flow/scripts/pin_slews.tcl
+eco1-check-spares: $(ECO1_BUILD)/8_final.odb
+	ODB=$< $(OPENROAD) -log $(ECO1_BUILD)/logs/spare_cells.log flow/scripts/spare_cells.tcl
+eco1-check-floorplan: $(ECO1_BUILD)/8_final.odb
+	ODB=$< $(OPENROAD) -log $(ECO1_BUILD)/logs/check_floorplan.log flow/scripts/check_floorplan.tcl
 
 # per-layer rc fitted to the extraction of the routed database, and setup margins per stage from the
 # slack shifts of a run; both write committed files under flow/
@@ -230,6 +323,8 @@ ci-flow: $(BUILD)/4_scan.odb $(TECH)/corners.tcl
 ci:
 	python3 model/check_model.py
 	signoff run signoff/asrc.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function
+	$(MAKE) eco1-copy
+	signoff run signoff/asrc_eco1.toml --only lock,design,bench,coverage -j 8 --out build/signoff/ci-eco1
 	$(MAKE) ci-flow
 	signoff run signoff/asrc.toml --early $(BUILD)/4_scan.odb -j 8 --out build/signoff/ci-early
 

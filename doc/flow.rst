@@ -511,6 +511,68 @@ the holding register's enable in ``asrc_in``, 540 ps of the worst path, and
 ``func`` at SS holds a run of more than 6 buffers and inverters on a wire too
 short to need them at ``repair_design``'s repeater spacing (140.9 um).
 
+Spare cells
+-----------
+
+The base layout carries spare cells, so that a late functional fix can be made
+in metal alone. A fix in this block is most often a new status or control bit:
+a register in one domain and a two-flop synchronizer in the other, a decode of
+a few existing signals, and the bit merged into a register's next state or a
+read path. Each cluster therefore holds one kit of 13 LVT cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - use
+   * - ``SDFHx1``
+     - 2
+     - a register or synchronizer stage on ``clk`` or ``pclk``
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 2 each
+     - decode and polarity
+   * - ``AO21x1``, ``OA21x2``
+     - 1 each
+     - a term ORed or ANDed into an existing next state
+   * - ``AO22x1``
+     - 1
+     - a 2:1 select, with one of the kit's inverters, since the library has
+       no multiplexer cell
+   * - ``INVx1``
+     - 2
+     - the true output of a flop, which has only ``QN``
+   * - ``BUFx2``
+     - 1
+     - a long new net
+   * - ``HB1xp67``
+     - 1
+     - hold on a new short path
+
+``flow/spares.tcl`` runs in ``flow/place.tcl`` after global placement. It cuts
+the placed cells in halves along the longer side until a part holds at most
+1,300 cells, so that every cluster serves the same amount of logic and the
+clusters are densest where the logic is, and puts one kit at each part's most
+central cell. A register then left more than 27 um from every cluster gets a
+cluster of its own. This leaves 3 um of the 30 um reach for legalization. The
+second flop of a cluster with a ``pclk`` register within 30 um hangs on
+``pclk``, and every other spare flop on ``clk``. Each spare flop is a sink of
+its clock's tree, because a flop with a tied clock would be an unclocked
+register for the timer. Its D, SE and SI are tied low, so it stays off the
+scan chains, and the chain walk and ``flow/scripts/scan_chains.tcl`` skip the
+``spare_*`` flops. Every spare input is tied low under the tie rule (at most 12
+pins within 10 um on one ``TIELOx1``), and every output is left open, so the
+structure check sees no constant output. After the first legalization the
+spares are set FIRM, which keeps every later legalization off them, and the
+gates also get ``dont_touch``, which keeps repair from sizing or removing them.
+The flops get no ``dont_touch``, which stops the tree builder (ODB-0370).
+
+``make check-spares`` (``flow/scripts/spare_cells.tcl``) measures the distance
+from every register to the nearest spare flop, which must be at most 30 um, and
+checks that no spare is SLVT, that every spare is FIRM, and that every unused
+spare's inputs are on spare tie cells within the tie rule.
+
 Clock slew at TT
 ----------------
 

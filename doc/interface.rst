@@ -236,9 +236,9 @@ All registers are 32 bits wide. Unlisted bits read 0 and ignore writes.
    * - 0x018
      - ``STATUS``
      - RO
-     - 0
+     - 0x8
      - [0] ``CORE_READY``, [1] ``STOPPED``, [2] ``COMMIT_BUSY``,
-       [15:8] ``LOCKED``
+       [3] ``DRAINED``, [15:8] ``LOCKED``
    * - 0x020
      - ``LATE``
      - W1C
@@ -302,8 +302,11 @@ write to any of them completes. A stream starts when its enable and
 
 ``STATUS.CORE_READY`` is 1 when the APB side sees the core out of reset.
 ``STATUS.STOPPED`` is 1 when the core has ``ENGINE_EN`` clear and its FIR and
-back end are idle. ``STATUS.LOCKED`` shows each tracker's lock. These bits pass
-through two-stage synchronizers and lag the core by up to three ``pclk`` cycles.
+back end are idle. ``STATUS.DRAINED`` is 1 when the output FIFO holds no word,
+as given under "Output drain status". ``STATUS.LOCKED`` shows each tracker's
+lock. ``STOPPED``, ``DRAINED`` and ``LOCKED`` are registered once in the core
+and pass through two-stage synchronizers, so they lag the core by one ``clk``
+cycle and up to three ``pclk`` cycles.
 
 ``PERF_CYCLES`` counts every ``clk`` cycle in which the FIR issues a tap group,
 plus every cycle in which no job is in progress and a queued job is held back
@@ -395,16 +398,18 @@ Outcome where requests meet
        accepted
    * - output word when ``rst_n`` is asserted
      - ``m_valid`` falls in the same cycle, without a clock edge, and the
-       words in the FIFO are lost
+       words in the FIFO are lost. ``DRAINED`` rises in the core at the third
+       ``clk`` edge after, when the reset clears the FIFO.
 
 Resets
 ------
 
 ``rst_n`` resets the core alone. While it is asserted ``s_ready`` and
 ``m_valid`` are low, every job, queued word and tracker state is lost, and every
-stream's state-valid flag is cleared. APB registers keep their values, and
-``STATUS.CORE_READY`` reads 0. When both resets are released, the core takes
-the configuration once and starts as after an enable.
+stream's state-valid flag is cleared. APB registers keep their values,
+``STATUS.CORE_READY`` and ``STATUS.STOPPED`` read 0 and ``STATUS.DRAINED``
+reads 1. When both resets are released, the core takes the configuration once
+and starts as after an enable.
 
 ``presetn`` resets the APB side alone. While it is asserted ``apb_pready`` is
 low, and the core treats the configuration as at its reset values, so the
@@ -414,3 +419,110 @@ register holds its reset value.
 
 No crossing produces a false event when either side is reset: each receiver
 ignores its crossing while either reset is seen and for two cycles after.
+
+Output drain status
+-------------------
+
+``STATUS.DRAINED`` is 1 when the output FIFO holds no word. Its four places are
+the port register, whose word ``m_valid`` shows, and the three places behind
+it. In the core the flag falls at the ``clk`` edge at which a word from the back
+end enters an empty FIFO. It rises at the ``clk`` edge at which the last word is
+taken, with ``m_valid`` and ``m_ready`` high, when no word enters at that edge,
+and at the third ``clk`` edge after ``rst_n`` falls, when the core reset clears
+the FIFO. A word waits behind the port register only while that register holds
+one, so outside a core reset the flag is the inverse of ``m_valid``. While
+``rst_n`` is asserted they differ for up to three ``clk`` cycles, because
+``m_valid`` falls as soon as ``rst_n`` falls, without a clock edge.
+
+``DRAINED`` takes the path of ``STOPPED``. The core registers it once on
+``clk``, in the register that holds ``STOPPED`` and ``LOCKED``, and the APB side
+takes it through a two-flop ``pclk`` synchronizer. A read returns the
+synchronizer outputs as they stand at the ``pclk`` edge that ends its setup
+phase, with the values that they held just before that edge. A change of the
+flag in the core reaches that output at the second ``pclk`` edge after the
+``clk`` edge that registers it, or at the third when the first edge meets the
+change. A read whose setup phase ends more than 31 ns after the change (one
+``clk`` cycle and three ``pclk`` cycles) therefore sees it, and a read whose
+setup phase ends less than 21 ns after it does not. A value that
+the core holds for less than one ``pclk`` cycle, such as the 0 of a word that
+passes through the FIFO in one cycle while ``m_ready`` is high, may be seen or
+missed.
+
+Each bit has its own synchronizer flops, so one read does not show the core at
+a single moment. In silicon a ``pclk`` edge that meets a change can resolve
+each bit either way, so when the core changes ``STOPPED`` and ``DRAINED`` at one
+``clk`` edge, or within about one ``clk`` cycle, a read in the next ``pclk``
+cycle can show one of them new and the other old. In the RTL, which has neither
+metastability nor wire delay, bits that the core changes at one ``clk`` edge
+reach ``STATUS`` at the same ``pclk`` edge, and bits that change in different
+``clk`` cycles reach it in that order or together.
+
+The back end's last word enters the FIFO at the ``clk`` edge at which
+``STOPPED`` rises, so when the FIFO was empty ``DRAINED`` falls at that same
+edge. One read can therefore return ``STOPPED`` = 1 with a ``DRAINED`` = 1 from
+before that word, and both bits 1 in one read do not prove the FIFO empty.
+Once the core is stopped with ``ENGINE_EN`` clear no word enters the FIFO, so
+``DRAINED`` can only rise, and once 1 it stays 1 until ``ENGINE_EN`` is set
+again. A read that returns ``DRAINED`` = 1 and starts after an earlier read has
+returned ``STOPPED`` = 1 therefore proves the FIFO empty for as long as
+``ENGINE_EN`` stays clear. ``DRAINED`` = 1 in one read and ``STOPPED`` = 1 in a
+later read prove nothing about the FIFO, because a word can enter between them.
+
+Before it asserts ``rst_n`` or stops ``clk``, a driver that must not lose output
+words clears ``ENGINE_EN`` and waits until ``STOPPED`` and ``DRAINED`` both read
+1, taking ``DRAINED`` only from a read that starts after a read that has
+already returned ``STOPPED`` = 1. That ``STOPPED`` read must end its setup phase
+more than 50 ns after the write that clears ``ENGINE_EN`` completes. An earlier
+read can still return the ``STOPPED`` = 1 from before ``ENGINE_EN`` was last
+set, or a one-cycle ``STOPPED`` = 1 that the scheduler's last offer leaves when
+the FIR takes that job at the edge after ``ENGINE_EN`` falls in the core. The
+write reaches the core within 8 ns and a change reaches a read within 31 ns,
+so 50 ns leaves a ``pclk`` cycle of margin. ``DRAINED`` alone is not enough, because words
+still arrive from the back end while the engine runs. ``STOPPED`` alone is not
+enough, because up to four words still wait in the FIFO while ``m_ready`` is
+low. While ``m_ready`` stays low with ``ENGINE_EN`` clear, ``STOPPED`` reads 1
+and ``DRAINED`` reads 0 until the sink has taken the last word, and a core reset
+in that state loses the words that are waiting. While ``clk`` is stopped,
+``STATUS`` shows the values that the core registered last.
+
+Release 1.4's base layout reads ``STATUS.DRAINED`` as 0 at all times, and
+``ID`` is the same on both layouts. A driver tells an ECO 1 part by
+``STATUS.DRAINED`` while ``rst_n`` is asserted with ``clk`` running, which
+reads 1 on ECO 1 and 0 on the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - ``STATUS.DRAINED``
+   * - ``rst_n`` asserted, ``clk`` running
+     - the value from before the reset until at most 34 ns after ``rst_n``
+       falls (four ``clk`` cycles and three ``pclk`` cycles), then 1. By then
+       ``CORE_READY``, ``STOPPED``, ``COMMIT_BUSY`` and ``LOCKED`` read 0, so
+       ``STATUS`` reads 0x00000008 until the release.
+   * - ``rst_n`` asserted after ``clk`` was stopped
+     - the value that the core registered last. ``CORE_READY`` falls with
+       ``rst_n``, so a driver that followed the rule above reads 0x0000000A.
+   * - first ``pclk`` cycles after ``rst_n`` is released
+     - 1, held by the synchronizer from the reset, and 1 until the first word
+       of a new job enters the FIFO. A read whose setup phase ends at the first
+       or second ``pclk`` edge after the release returns 0x00000008, and one
+       that ends at the third edge returns 0x00000008 or 0x0000000A.
+   * - ``presetn`` asserted
+     - not readable. No transfer completes, since ``apb_pready`` is low from
+       the moment ``presetn`` falls, without a clock edge, and ``apb_prdata``
+       reads 0 from the third ``pclk`` edge after the fall. The core is not
+       reset, so the flag keeps following the FIFO, and the synchronizer
+       flops, which have no reset, keep sampling it at every ``pclk`` edge.
+   * - first ``pclk`` cycles after ``presetn`` is released
+     - not readable for 2 + D ``pclk`` cycles. A read held over the release or
+       started in that time is decoded at the first ``pclk`` edge after the
+       APB reset tree releases and returns the flag as the synchronizer holds
+       it then, with the lag given above. With ``rst_n`` asserted as well, that
+       read returns 0x00000008.
+   * - power-up
+     - undefined, in the core and in the synchronizer, until ``rst_n`` has
+       been asserted for 34 ns with both clocks running. ``STOPPED`` and
+       ``LOCKED`` are undefined until then too, since the register and the
+       synchronizer that carry them have no reset.

@@ -98,7 +98,7 @@ Data flow
      - per-stream state wrapper (``fakeram7_64x256``)
      - 2
    * - ``asrc_out``
-     - output FIFO and ``m_*`` port
+     - output FIFO, ``m_*`` port and the drain flag for ``STATUS.DRAINED``
      - 1
    * - ``asrc_apb``
      - APB slave, registers, staging word, status
@@ -450,9 +450,9 @@ Crossings
    * - status events
      - core to APB
      - one toggle per event bit, synchronized and turned into a sticky bit
-   * - ``LOCKED``, ``STOPPED``
+   * - ``LOCKED``, ``STOPPED``, ``DRAINED``
      - core to APB
-     - two-flop synchronizers of levels
+     - two-flop synchronizers of levels, registered once in the core
    * - each reset
      - both
      - a synchronizer of the other domain's reset
@@ -465,6 +465,21 @@ While ``presetn`` is seen, the core uses the reset values of the configuration.
 Once both domains are out of reset, the core takes the whole configuration once.
 A commit pending when either reset arrives is dropped. After ``rst_n`` the APB
 side sets ``COMMIT_DROP`` and ends the waiting transfer with ``PSLVERR``.
+
+``STOPPED``, ``LOCKED`` and ``DRAINED`` leave the core from one ten-bit
+register that samples at every ``clk`` edge and has no reset, ``STOPPED`` in
+bit 0, ``LOCKED`` in bits 8 to 1 and ``DRAINED`` in bit 9. One synchronizer of
+ten two-flop stages, also without reset, carries them to the APB side.
+``asrc_out`` forms the drain flag without a register of its own, as 1 when its
+port register and its three queue places hold no word. The core reset empties
+them at the third ``clk`` edge after ``rst_n`` falls, so the flag is 1 from that
+edge and the ten-bit register takes it one edge later.
+
+``STATUS.DRAINED`` is delivered as ECO 1 on the released database, a metal-only
+change on spare cells. Release 1.4's base layout does not have it and reads
+``STATUS[3]`` as 0. Its behaviour at the APB and the rule that a driver follows
+before a core reset are given in the interface document under "Output drain
+status".
 
 Modes and test
 --------------
@@ -562,6 +577,12 @@ face their logic. Macros stacked in one column stand 2.16 um apart, because
 the lowest output pin of a macro lies 48 nm above its edge, and a route to it
 breaks M4 spacing to an abutted macro below. They block M1 to M4, so M5 to M7 route over them. Signals use
 M1 to M7 and the power grid M8 and M9.
+
+The standard-cell region carries spare cells for metal-only fixes: 66 clusters
+of 13 cells (two scan flops, NAND2 and NOR2 gates, AO21, OA21 and AO22 gates,
+inverters, a buffer and a delay cell), about 1% of the instances, placed after
+the logic's density so that every register lies within 30 um of a spare flop.
+The flow document gives the mix and the placement rule.
 
 Clocking
 --------

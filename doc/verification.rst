@@ -469,3 +469,126 @@ race the data:
   ``m_valid`` is high. It passed on the synthesized netlist and on the final
   netlists of route-1, route-8 and route-11, and failed as it should on a netlist whose ``apb_pslverr``
   flop had lost its reset.
+
+ECO 1 test
+----------
+
+ECO 1 adds ``STATUS.DRAINED`` in bit 3. Its bench is ``eco/eco1_test.patch``,
+which is applied with ``patch -p1`` after ``eco/eco1_rtl.patch`` to the copy
+under ``build/eco1/``. The released bench and cases are not changed. The
+model's ``status_drained`` switch is off by default, and
+``python3 model/gen_cases.py --eco1 FOLDER`` writes the ECO's cases, with the
+switch on and with the ``drained`` run, to ``FOLDER``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - change of the test patch
+     - runs
+   * - ``STATUS[3]`` is no longer reserved, and ``STATUS`` reads 0xB when
+       idle in the preamble
+     - every run
+   * - the checks on every ``STATUS`` read below
+     - every run
+   * - expected ``STATUS`` reads regenerated, 0x3 to 0xB at cycle 0x64 and
+       0x101 to 0x109 at cycle 0xa413 of ``coef_access``, 0xff01 to 0xff09 at
+       cycle 0xff3fc of ``workload``
+     - ``coef_access``, ``workload``
+   * - ``STATUS_IDLE`` of ``tb/reset_xprop_tb.sv`` 0xB in place of 0x3
+     - ``make check-reset``
+   * - ``+test=drained`` and ``tests/cases/drained``
+     - new run, an ``[[extra_bench]]`` of ``signoff/asrc_eco1.toml``
+
+The command's bench holds twelve runs at most, so the ``drained`` run is an
+extra bench of the ECO's configuration. The command runs it in its coverage and
+mutant checks, not in the bench check and not at a release. CI runs the
+coverage check on the ECO's copy, so the run is seen there.
+
+A ``STATUS`` read is judged at the edge that decodes it, which is its setup
+edge, or the last edge before ``apb_pready`` for a read held in the APB reset.
+The times scale with ``+period_ns`` and ``+pclk_ns``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - condition at the decode edge
+     - check
+   * - ``rst_n`` asserted for more than four ``clk`` and three ``pclk``
+       cycles (34 ns)
+     - ``STATUS`` = 0x8
+   * - first or second ``pclk`` edge after the ``rst_n`` release, without
+       ``scan_mode``
+     - ``STATUS`` = 0x8
+   * - third ``pclk`` edge after the ``rst_n`` release, without ``scan_mode``
+     - ``STATUS`` = 0x8 or 0xA
+   * - no ``rst_n`` fall in the last 34 ns, and ``m_valid`` constant from one
+       ``clk`` and three ``pclk`` cycles (31 ns) to one ``clk`` and one
+       ``pclk`` cycle (11 ns) before the edge
+     - ``DRAINED`` is the inverse of that ``m_valid``
+   * - ``DRAINED`` = 1 in a read that follows a read of ``STOPPED`` = 1 set up
+       at least 100 ns after ``ENGINE_EN`` was cleared
+     - ``m_valid`` stays low and ``DRAINED`` reads 1 until ``ENGINE_EN``
+       changes or a reset falls
+   * - ``presetn`` asserted, from the third ``pclk`` edge after its fall
+     - ``apb_prdata`` = 0, checked at every falling edge of ``pclk``
+
+``drained`` runs streams 0 to 3 of group 0 in frames of 5,000 cycles.
+``m_ready`` is held low 300 cycles before the ``fs_out`` strobes of frames 4, 8
+and 12, so the four words of the frame fill the output FIFO, and ``STATUS`` is
+polled every 80 cycles across each fill. Every fill level is therefore compared
+with ``m_valid``, including a word in the port register alone. The generator
+stops unless the FIFO is full with nothing queued, in the FIR or in the back
+end 3,000 cycles after each strobe, for every latency set.
+
+- At frame 4 ``ENGINE_EN`` is cleared and ``STATUS`` is polled eight times and
+  must read 0x3 (``STOPPED`` = 1, ``DRAINED`` = 0) 400 cycles later. Then
+  ``m_ready`` rises, eight polls follow, and ``STATUS`` must read 0xB.
+- At frame 8 ``rst_n`` is pulsed alone for 207 cycles with the engine running,
+  and the four words are lost. Six polls follow the fall, ``STATUS`` must read
+  0x8 140 cycles after it, and the release comes 0.07 ``clk`` periods before a
+  ``pclk`` edge, so two reads end their setup phases at the first and the third
+  ``pclk`` edge after it.
+- At frame 12 ``presetn`` is pulsed alone. A read set up while it is asserted
+  is decoded at the first edge after the APB reset tree releases and must show
+  ``DRAINED`` = 0, and ``STATUS`` must read 0x3 300 cycles after the release.
+  The FIFO is then drained as at frame 4, and the registers are programmed
+  again.
+
+The run fails unless both drains are proven by the driver rule. It has
+90,469 cycles, 56 output words and 173 control records and takes about 1.3 s.
+Every word is a silent job's, because each stop restarts the streams before
+they fill. Changed in a copy of the patched RTL, the runs fail as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - change
+     - failing runs
+     - first failure
+   * - ``local_data[3]`` reads 0, or ``status_drained`` inverted
+     - all 13
+     - ``STATUS 0x00000000 163.1 ns after rst_n fell, 0x00000008 expected``,
+       in the preamble
+   * - drain flag ignores the port register (``queued == 0``)
+     - ``drained``
+     - ``STATUS.DRAINED reads 1, m_valid was 1 from 63.4 to 0.0 ns before
+       the read``, in the first fill
+   * - ``DRAINED`` held in the ten-bit status register while the core reset
+       is seen
+     - ``drained``
+     - ``STATUS 0x00000000 37.1 ns after rst_n fell, 0x00000008 expected``
+   * - ``DRAINED`` taken from the status register without its synchronizer
+     - ``drained``
+     - ``STATUS.DRAINED reads 1, m_valid was 1 from 2940.4 to 6.4 ns before
+       the read``, in the drain after ``presetn``
+
+The synchronizer bypass is seen by one read only, the one that falls 6.4 ns
+after the last word leaves at frame 12, so another ``pclk`` phase could miss it.
+
+The three new flops (bit 9 of the status register and its two synchronizer
+stages) are spare flops with scan enable tied low. They are on no scan chain,
+so scan does not test them. The ``drained`` run has not yet run on the ECO's
+synthesized or final netlist.

@@ -354,8 +354,9 @@ class StreamState:
 
 
 class Model:
-    def __init__(self, words, strobes, control, source=None, timing=NOMINAL):
+    def __init__(self, words, strobes, control, source=None, timing=NOMINAL, status_drained=False):
         self.timing = timing
+        self.status_drained = status_drained
         self.coef_words = [np.array(words, dtype=np.int64)]
         self.firs = [None]
         self.strobes = strobes
@@ -636,6 +637,10 @@ class Model:
         return (not self.config["engine"] and self.fir_job is None and not self.in_back
                 and not self.core_in_reset)
 
+    # no word in the output FIFO or its port register, STATUS[3] from eco 1 on
+    def drained(self):
+        return not self.fifo
+
     def apb_read(self, address):
         if address == ADDR_ID:
             return ID_VALUE
@@ -647,7 +652,9 @@ class Model:
         if address == ADDR_STATUS:
             locked = sum(1 << g for g in range(GROUPS)
                          if self.trackers[g] is not None and self.trackers[g].locked)
-            return int(self.core_ready) | (int(self.core_ready and self.stopped()) << 1) | (locked << 8)
+            drained = self.status_drained and self.drained()
+            return (int(self.core_ready) | (int(self.core_ready and self.stopped()) << 1)
+                    | (int(drained) << 3) | (locked << 8))
         if ADDR_LATE <= address <= ADDR_TRK_ERR:
             return self.final_status(())[STATUS_NAMES[(address - ADDR_LATE) // 4]]
         if ADDR_COEF_READ <= address < ADDR_COEF_READ + 32:

@@ -1,3 +1,4 @@
+import argparse
 import math
 import os
 import sys
@@ -174,24 +175,25 @@ TIMING_SETS = (am.NOMINAL, am.EARLY, am.LATE,
                replace(am.EARLY, back=am.LATE.back, pop_random=am.LATE.pop_random))
 
 
-def simulate(run, timing, end):
+def simulate(run, timing, end, eco1=False):
     strobes = run.strobes()
     control = run.control + [(end, am.OP_END, 0, 0)]
-    model = am.Model(WORDS, strobes, control, source=Source(run, strobes), timing=timing)
+    model = am.Model(WORDS, strobes, control, source=Source(run, strobes), timing=timing,
+                     status_drained=eco1)
     for cycle, s, data in run.extra_words:
         model.add_word(cycle, s, data)
     return model.run(end)
 
 
-def settle(run):
+def settle(run, eco1=False):
     timings = run.timings or TIMING_SETS
-    trial = [simulate(run, timing, run.stop + run.drain) for timing in timings]
+    trial = [simulate(run, timing, run.stop + run.drain, eco1) for timing in timings]
     last = max(job.popped for model in trial for jobs in model.jobs for job in jobs)
     end = max(last, max(record[0] for record in run.control)) + 1000
 
     chosen = None
     for timing in timings:
-        model = simulate(run, timing, end)
+        model = simulate(run, timing, end, eco1)
         if chosen is None:
             chosen = model
         elif model.outcome() != chosen.outcome():
@@ -754,8 +756,77 @@ def long_stall():
     raise RuntimeError("long_stall: no stall timing gives a fixed outcome")
 
 
+def drained():
+    stop = START + 17 * 5000
+    fs_in, fs_out = short_groups(stop, (0,))
+    streams = range(4)
+    control = setup(mask(streams))
+    full = []
+
+    # m_ready low ahead of a frame's four jobs, so their words fill the FIFO, with STATUS polled
+    # across the fill and the FIFO full 3,000 cycles after the strobe
+    def fill(frame):
+        out = fs_out[0][frame]
+        control.append((out - 300, am.OP_READY_LOW, 0, 0))
+        control.extend(poll(out + 80 * i, am.ADDR_STATUS) for i in range(37))
+        full.append(out + 3000)
+        return out + 3000
+
+    def drain(cycle):
+        control.append((cycle, am.OP_READY_HIGH, 0, 0))
+        control.extend(poll(cycle + i, am.ADDR_STATUS) for i in range(8))
+        control.append(read(cycle + 400, am.ADDR_STATUS, 0xB))
+
+    # engine stop with the FIFO full, then the sink drains it
+    cleared = fill(4)
+    control.append(write(cleared, am.ADDR_CTRL, 0))
+    control.extend(poll(cleared + i, am.ADDR_STATUS) for i in range(8))
+    control.append(read(cleared + 400, am.ADDR_STATUS, 0x3))
+    drain(cleared + 600)
+    control.append(write(fs_out[0][5] + 1000, am.ADDR_CTRL, 1))
+
+    # rst_n alone with the FIFO full and the engine running, polled from the fall, and read with
+    # setup phases ending at the first and the third pclk edge after the release
+    low = fill(8)
+    release = release_cycle(low + 200)
+    control += [(low, am.OP_RST_ASSERT, 0, 0), (low + 150, am.OP_READY_HIGH, 0, 0),
+                (release, am.OP_RST_RELEASE, 0, 0)]
+    control.extend(poll(low + i, am.ADDR_STATUS) for i in range(6))
+    control += [read(low + 140, am.ADDR_STATUS, 0x8), poll(release - 10, am.ADDR_STATUS),
+                poll(release - 9, am.ADDR_STATUS)]
+
+    # presetn alone with the FIFO full, a read held over the release and one right after it
+    low = fill(12)
+    release = release_cycle(low + 200)
+    control += [(low, am.OP_PRESET_ASSERT, 0, 0), poll(low + 50, am.ADDR_STATUS),
+                (release, am.OP_PRESET_RELEASE, 0, 0), poll(release, am.ADDR_STATUS),
+                read(release + 300, am.ADDR_STATUS, 0x3)]
+    drain(release + 400)
+    again = fs_out[0][13] + 1000
+    control += [write(again, am.ADDR_LAG, LAG), write(again + 100, am.ADDR_STREAM_EN, mask(streams)),
+                write(again + 200, am.ADDR_CTRL, 1)]
+    control += closing(stop)
+
+    run = Run("drained", "m_ready is held low three times ahead of a frame's four jobs, so that their "
+              "words fill the output FIFO. ENGINE_EN is then cleared and the sink drains the FIFO, rst_n "
+              "is pulsed alone, and presetn is pulsed alone, with STATUS polled across every fill, across "
+              "the fall of rst_n and in the first pclk cycles after each release.",
+              fs_in, fs_out, sorted(control, key=lambda r: r[0]), stop,
+              sources=tuple(streams),
+              allowed=("engine stopped with jobs in flight", "presetn with jobs in flight"))
+
+    # the stops meet a full FIFO and nothing behind it, for every latency set
+    for timing in TIMING_SETS:
+        for cycle in full:
+            model = simulate(run, timing, cycle - 1)
+            if model.queue or model.fir_job or model.in_back or len(model.fifo) != am.FIFO_DEPTH:
+                raise RuntimeError(f"drained: {len(model.fifo)} words in the FIFO at {cycle} ({timing})")
+    return run
+
+
 RUNS = (workload, fill_late, tracker_errors, overload, backpressure, reset_core, reset_apb,
         coef_access, long_stall, engine_stop, scan_reset, clip_reset)
+ECO1_RUNS = RUNS + (drained,)
 
 
 # files
@@ -767,8 +838,8 @@ def hex_file(path, lines):
             handle.write(line + "\n")
 
 
-def write_run(run, model, words):
-    folder = os.path.join(CASES, run.name)
+def write_run(run, model, words, cases):
+    folder = os.path.join(cases, run.name)
     os.makedirs(folder, exist_ok=True)
     strobes = [f"{t:08x}{i:02x}{o:02x}" for t, i, o in run.strobes()]
     hex_file(os.path.join(folder, "strobes.hex"), strobes + ["ffffffff0000"])
@@ -801,19 +872,34 @@ def status_text(run):
     return ", ".join(parts) if parts else "none"
 
 
-def write_readme(rows):
+def write_readme(rows, cases, eco1):
+    if eco1:
+        opening = [
+            "The files in this folder are generated by ``model/gen_cases.py`` from the bit-exact",
+            "model in ``model/asrc_model.py`` with ``STATUS.DRAINED`` of ECO 1 and are not edited by",
+            "hand. They are rebuilt from the project root into a folder ``FOLDER`` with",
+            "",
+            ".. code-block:: sh",
+            "",
+            "   python3 model/gen_cases.py --eco1 FOLDER",
+            "",
+        ]
+    else:
+        opening = [
+            "The files in this folder are generated by ``model/gen_cases.py`` from the bit-exact",
+            "model in ``model/asrc_model.py`` and are not edited by hand. They are rebuilt from the",
+            "project root with",
+            "",
+            ".. code-block:: sh",
+            "",
+            "   python3 model/gen_cases.py",
+            "",
+        ]
     lines = [
         "Test cases",
         "==========",
         "",
-        "The files in this folder are generated by ``model/gen_cases.py`` from the bit-exact",
-        "model in ``model/asrc_model.py`` and are not edited by hand. They are rebuilt from the",
-        "project root with",
-        "",
-        ".. code-block:: sh",
-        "",
-        "   python3 model/gen_cases.py",
-        "",
+    ] + opening + [
         "which takes about 20 seconds. ``coef.hex`` holds the prototype as the 8,192",
         "``COEF_DATA`` values of words 0 to 1,023. Each run has its own folder with the strobes,",
         "the input words, the control records, the expected output words of each stream and the",
@@ -831,6 +917,16 @@ def write_readme(rows):
         "is aimed at a state store and holds for a block that is no faster than the nominal",
         "latencies of the model, 62 and 96 cycles. The engine stops of ``engine_stop`` fall while",
         "a job is in the FIR and hold for 62 to 140 cycles from an ``fs_out`` strobe to its jobs.",
+    ]
+    if eco1:
+        lines += [
+            "",
+            "``drained`` stops the engine, asserts ``rst_n`` and asserts ``presetn`` each while the",
+            "output FIFO holds four words behind a low ``m_ready``, and the generator stops unless",
+            "the FIFO is full with no job queued, in the FIR or in the back end at each of them for",
+            "every latency set.",
+        ]
+    lines += [
         "",
         "Runs",
         "----",
@@ -850,30 +946,37 @@ def write_readme(rows):
     for run, frames, cycles in rows:
         lines += [f"   * - ``{run.name}``", f"     - {run.summary}", f"     - {frames}",
                   f"     - {cycles:,}", f"     - {status_text(run)}"]
-    with open(os.path.join(CASES, "README.rst"), "w") as handle:
+    with open(os.path.join(cases, "README.rst"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--eco1", metavar="FOLDER",
+                        help="write the cases of ECO 1, with STATUS.DRAINED and the drained run, to FOLDER")
+    options = parser.parse_args()
+    eco1 = options.eco1 is not None
+    cases = os.path.abspath(options.eco1) if eco1 else CASES
+
     begin = time.time()
-    os.makedirs(CASES, exist_ok=True)
-    hex_file(os.path.join(CASES, "coef.hex"), [f"{v:08x}" for v in prototype.coef_data(WORDS)])
+    os.makedirs(cases, exist_ok=True)
+    hex_file(os.path.join(cases, "coef.hex"), [f"{v:08x}" for v in prototype.coef_data(WORDS)])
 
     rows = []
-    for build in RUNS:
+    for build in ECO1_RUNS if eco1 else RUNS:
         run = build()
         check_margins(run)
-        model = settle(run)
+        model = settle(run, eco1)
         words, model.overload_events = model.outputs()
         verify(run, model)
-        write_run(run, model, words)
+        write_run(run, model, words, cases)
         frames = sum(1 for _, _, fs_out in run.strobes() if fs_out & 1)
         rows.append((run, frames, model.end))
         print(f"{run.name}: {frames} frames, {model.end} cycles, "
               f"{sum(len(w) for w in words)} words, {time.time() - begin:.1f} s")
         if run.clips:
             print(f"{run.name}: clipped samples {run.clip_counts}")
-    write_readme(rows)
+    write_readme(rows, cases, eco1)
     print(f"{sum(row[2] for row in rows)} cycles in all")
     return 0
 

@@ -16,13 +16,21 @@ def box(rect):
     return [rect.xMin() / scale, rect.yMin() / scale, rect.xMax() / scale, rect.yMax() / scale]
 
 
-shapes = {"die": box(block.getDieArea()), "core": box(block.getCoreArea()), "macros": [], "cells": [], "trunk": [], "tree": []}
+shapes = {"die": box(block.getDieArea()), "core": box(block.getCoreArea()), "macros": [], "cells": [], "trunk": [], "tree": [],
+          "spares": [], "spares_used": []}
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock():
         shapes["macros"].append([inst.getName()] + box(inst.getBBox()))
     elif master.getType() == "CORE" and not master.getName().startswith(("FILLER", "TAPCELL")):
         shapes["cells"].append(box(inst.getBBox()))
+
+# spare cells, the ones that drive a net marked apart
+for inst in block.getInsts():
+    if not inst.getName().startswith("spare_") or inst.getMaster().getName().startswith("TIE"):
+        continue
+    used = any(iterm.isOutputSignal() and iterm.getNet() is not None for iterm in inst.getITerms())
+    shapes["spares_used" if used else "spares"].append(box(inst.getBBox()))
 
 # clock wires: the trunk apart, every other clock net as the tree
 for net in block.getNets():
@@ -44,4 +52,5 @@ for net in block.getNets():
                 shapes[kind].append([points[-1][0] / scale, points[-1][1] / scale, point[0] / scale, point[1] / scale])
             points.append(point[:2])
 json.dump(shapes, open(os.environ["OUT"], "w"))
-print(f"{len(shapes['macros'])} macros, {len(shapes['cells'])} cells, {len(shapes['trunk'])} trunk and {len(shapes['tree'])} tree segments")
+print(f"{len(shapes['macros'])} macros, {len(shapes['cells'])} cells, {len(shapes['trunk'])} trunk and {len(shapes['tree'])} tree segments, "
+      f"{len(shapes['spares'])} unused and {len(shapes['spares_used'])} used spares")

@@ -8,6 +8,8 @@ import time
 from pathlib import Path
 
 KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog"
+# the eco's patched copy brings its own testbenches
+BENCH = Path(os.environ.get("BENCH_DIR", "tb"))
 CELL_MODELS = sorted((KIT / "stdcell").glob("asap7sc7p5t_*.v"))
 KIT_MACRO_MODELS = [KIT / "fakeram7_256x256.v", KIT / "fakeram_256x128.v"]
 OPENROAD = ["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit"]
@@ -108,7 +110,7 @@ def prepare(netlist, directory):
 def simulate(bench, top, directory, plusargs, verdict):
     image = directory / f"{top}.vvp"
     sources = [bench, directory / "storage.v", directory / "netlist.v", directory / "macros.v",
-               "tb/fakeram7_64x256.sv"] + CELL_MODELS
+               BENCH / "fakeram7_64x256.sv"] + CELL_MODELS
     command = ["iverilog", "-g2012", "-s", top, "-o", str(image)] + [str(source) for source in sources]
     result, seconds = run(command, log=directory / "compile.log")
     for line in result.stdout.splitlines():
@@ -142,7 +144,7 @@ def scan():
     odb = Path(os.environ.get("ODB", "build/asrc/8_final.odb"))
     write_netlist(odb, directory, netlist_only=False)
     prepare(os.environ.get("SIM_NETLIST", directory / "asrc.v"), directory)
-    simulate("tb/scan_shift_tb.sv", "scan_shift_tb", directory, [f"+chains={directory / 'chains.txt'}"],
+    simulate(BENCH / "scan_shift_tb.sv", "scan_shift_tb", directory, [f"+chains={directory / 'chains.txt'}"],
              "SCAN SHIFT PASS")
 
 
@@ -155,7 +157,7 @@ def reset():
     else:
         netlist = os.environ.get("NETLIST", "build/synth/asrc.v")
     prepare(netlist, directory)
-    simulate("tb/reset_xprop_tb.sv", "reset_xprop_tb", directory, [], "RESET XPROP PASS")
+    simulate(BENCH / "reset_xprop_tb.sv", "reset_xprop_tb", directory, [], "RESET XPROP PASS")
 
 
 def main():

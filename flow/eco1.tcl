@@ -1,0 +1,258 @@
+# eco 1: STATUS.DRAINED on release 1.4's final database, in metal only
+# the patch (eco/eco1_rtl.patch) adds one core register, two synchronizer flops and the read of
+# STATUS[3]; each of its gates is taken from the nearest unused spare of its kind, and only the
+# touched nets are routed again
+set_thread_count 8
+suppress_message STA 1212
+suppress_message STA 1111
+source $::env(TECH_DIR)/corners.tcl
+read_db $::env(BASE_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(TECH_DIR)/layers.tcl
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2 0.7
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.2
+source $::env(TECH_DIR)/wire_rc.tcl
+source flow/scripts/netlist_walk.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the patched netlist's new registers
+# each spare flop keeps its name, because a renamed cell counts as removed and added in the frozen
+# check; equivalence pairs the flops with these registers by their logic
+set file [open $::env(ECO_NETLIST)]
+set patched [read $file]
+close $file
+proc register_named {pattern} {
+  set found [lsort -unique [regexp -all -inline -- $pattern $::patched]]
+  if {[llength $found] != 1} {
+    error "the patched netlist has [llength $found] registers matching $pattern: $found"
+  }
+  # the database writes the name's brackets escaped
+  return [string map {\\ "" [ \\[ ] \\]} [string trim [lindex $found 0]]]
+}
+set level_name [register_named {\\u_host\.u_event\.status_level\[9\] }]
+set meta_name [register_named {\\u_host\.u_event\.u_status_sync\.meta\[9\] }]
+set sync_name [register_named {\\u_host\.[a-z_.]*drained }]
+puts "new registers: $level_name, $meta_name, $sync_name"
+
+# existing logic
+proc inst_named {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName]/$pin is unconnected"
+  }
+  return $net
+}
+proc port_net {port} {
+  set net [[$::block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [pin_net [$iterm getInst] Y]
+    }
+  }
+  error "no input buffer on $port"
+}
+
+# a register's true output: its QN through an odd number of inverters, buffers between
+proc true_output {flop} {
+  set nets [list [list [pin_net $flop QN] 1]]
+  while {[llength $nets]} {
+    set nets [lassign $nets item]
+    lassign $item net inverted
+    if {!$inverted} {
+      return $net
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      switch -glob [[$inst getMaster] getName] {
+        INV* { lappend nets [list [pin_net $inst Y] 0] }
+        BUF* { lappend nets [list [pin_net $inst Y] 1] }
+      }
+    }
+  }
+  error "no true output of [$flop getName]"
+}
+
+# the other input of a two-input AND on a net
+proc and_partners {net} {
+  set partners {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match AND2* [[$inst getMaster] getName]]} continue
+    foreach pin {A B} {
+      set other [pin_net $inst $pin]
+      if {$other ne $net} {
+        lappend partners $other
+      }
+    }
+  }
+  return $partners
+}
+
+set queued_0 [inst_named {u_out.queued\[0\]}]
+set queued_1 [inst_named {u_out.queued\[1\]}]
+set valid [inst_named u_out.m_valid_q]
+set stopped [inst_named u_host.status_stopped]
+set prdata [inst_named {apb_prdata\[3\]_reg}]
+set reset [inst_named u_host.u_apb.rst_q]
+set pready [inst_named u_host.u_apb.pready_q]
+set core_seen [inst_named u_host.u_apb.core_seen_q]
+
+# a read of STATUS: the select is the net that meets both STOPPED and CORE_READY at an AND, and the
+# transfer is active when psel meets pready low at an AND
+set select [lsort -unique [lmap net [and_partners [pin_net $stopped QN]] {
+  expr {[lsearch -exact [and_partners [true_output $core_seen]] $net] >= 0 ? $net : [continue]}
+}]]
+if {[llength $select] != 1} {
+  error "[llength $select] nets decode STATUS"
+}
+set psel [port_net apb_psel]
+set active {}
+foreach iterm [[pin_net $pready QN] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match AND2* [[$inst getMaster] getName]] &&
+      [lsearch -exact [list [pin_net $inst A] [pin_net $inst B]] $psel] >= 0} {
+    lappend active [pin_net $inst Y]
+  }
+}
+if {[llength $active] != 1} {
+  error "[llength $active] nets give an active transfer"
+}
+puts "STATUS select [$select getName], active transfer [$active getName]"
+
+# spares
+# the nearest unused spare of a kind to the logic that it joins; a flop also by its clock
+set used {}
+proc centre_of {insts} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+proc take_spare {kind near {clock ""}} {
+  lassign [centre_of $near] x y
+  set best ""
+  set best_distance Inf
+  foreach inst [$::block getInsts] {
+    if {![regexp "^spare_\\d+_${kind}_\\d+$" [$inst getName]] || [lsearch -exact $::used $inst] >= 0} continue
+    if {$clock ne "" && [clock_root [pin_net $inst CLK]] ne $clock} continue
+    lassign [$inst getLocation] ix iy
+    set distance [expr {hypot($ix - $x, $iy - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no unused spare $kind [expr {$clock eq "" ? "" : "on $clock "}]near [lmap inst $near {$inst getName}]"
+  }
+  lappend ::used $best
+  puts [format "%s: %s, %.1f um from %s" $kind [$best getName] [expr {$best_distance / $::dbu}] \
+    [join [lmap inst $near {$inst getName}] ", "]]
+  return $best
+}
+
+# rewiring
+# each input leaves its tie net, and each output drives a new net; the touched nets are kept for
+# routing
+set touched {}
+proc gate {inst inputs output_name} {
+  # dont_touch held the spare through the base flow, and is set again once it is wired
+  $inst setDoNotTouch 0
+  foreach {pin net} $inputs {
+    set iterm [$inst findITerm $pin]
+    lappend ::touched [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    lappend ::touched $net
+  }
+  set output [odb::dbNet_create $::block $output_name]
+  set pin [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "QN"}]
+  [$inst findITerm $pin] connect $output
+  lappend ::touched $output
+  if {![[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+  }
+  return $output
+}
+
+# core: drained when no word is queued and the port register is empty
+set core [list $queued_0 $queued_1 $valid]
+set any_queued [gate [take_spare nand $core] [list A [pin_net $queued_0 QN] B [pin_net $queued_1 QN]] eco1_any_queued]
+set drained [gate [take_spare nor $core] [list A $any_queued B [true_output $valid]] eco1_drained]
+set level_flop [take_spare flop $core clk]
+set level_n [gate $level_flop [list D $drained] eco1_status_level_n]
+set level [gate [take_spare inv [list $level_flop]] [list A $level_n] eco1_status_level]
+
+# apb: two synchronizer stages beside STOPPED's
+set meta_flop [take_spare flop [list $stopped] pclk]
+set meta_n [gate $meta_flop [list D $level] eco1_status_meta_n]
+set meta [gate [take_spare inv [list $meta_flop]] [list A $meta_n] eco1_status_meta]
+set sync_flop [take_spare flop [list $meta_flop] pclk]
+set drained_sync_n [gate $sync_flop [list D $meta] eco1_status_drained_n]
+
+# STATUS[3] read: prdata[3] loads DRAINED when a STATUS read completes outside reset, and keeps the
+# old next state otherwise, in which STATUS reads bit 3 as 0
+set read [list $prdata]
+set status_read_n [gate [take_spare nand $read] [list A $active B $select] eco1_status_read_n]
+set status_read [gate [take_spare nor $read] [list A $status_read_n B [port_net apb_pwrite]] eco1_status_read]
+set drained_ok [gate [take_spare nor $read] [list A [true_output $reset] B $drained_sync_n] eco1_drained_ok]
+set old_next [pin_net $prdata D]
+set next [gate [take_spare ao $read] [list A1 $status_read A2 $drained_ok B $old_next] eco1_prdata_3_next]
+[$prdata findITerm D] disconnect
+[$prdata findITerm D] connect $next
+lappend touched $old_next
+
+foreach {flop name} [list $level_flop $level_name $meta_flop $meta_name $sync_flop $sync_name] {
+  puts "[$flop getName] holds $name"
+}
+puts "spares used: [llength $used]"
+
+# hold on the new endpoints
+# a data pin under 15 ps of hold slack at FF on the placement estimate gets the nearest spare delay
+# cell ahead of it, since no new cell may be placed
+estimate_parasitics -placement
+foreach flop [list $level_flop $meta_flop $sync_flop $prdata] {
+  set pin [get_pins [$flop getName]/D]
+  set slack [get_property $pin slack_min]
+  puts [format "hold at %s/D: %.1f ps" [$flop getName] $slack]
+  if {$slack < 15.0} {
+    set delay [take_spare delay [list $flop]]
+    set input [pin_net $flop D]
+    set delayed [gate $delay [list A $input] eco1_[regsub -all {[^A-Za-z0-9]+} [$flop getName] _]_delayed]
+    [$flop findITerm D] disconnect
+    [$flop findITerm D] connect $delayed
+    estimate_parasitics -placement
+    puts [format "hold at %s/D after %s: %.1f ps" [$flop getName] [$delay getName] [get_property $pin slack_min]]
+  }
+}
+
+# metal-only routing of the touched nets
+set touched [lsort -unique $touched]
+global_route -start_incremental
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts "nets routed again: [llength $touched]"
+detailed_route -output_drc $::env(ECO_DIR)/logs/eco1_drc.rpt -verbose 1
+
+write_db $::env(ECO_DIR)/7_eco.odb

@@ -1,0 +1,38 @@
+include = ["signoff/asrc.limits.toml", "signoff/asrc.bumps.toml", "signoff/asrc.common.toml"]
+design = "build/eco1/design.json"
+
+[files]
+synth = "build/eco1/synth/asrc.v"
+odb = "build/eco1/asrc/8_final.odb"
+gds = "build/eco1/asrc/8_final.gds"
+
+# metal only: release 1.4's cells, places, pins, outline and clock tree stay; the logic changes at
+# the three spare flops that eco 1 uses and at the read data register that takes STATUS[3]
+[frozen]
+start = "build/asrc/8_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "logic"]
+except = ["spare_44_flop_1", "spare_26_flop_1", "spare_27_flop_1", "apb_prdata[3]_reg"]
+reason = "eco 1 forms STATUS.DRAINED: spare_44_flop_1 holds status_level[9] in the core, spare_26_flop_1 and spare_27_flop_1 are its two-flop pclk synchronizer, and apb_prdata[3]_reg loads the synchronized bit on a STATUS read through the spare AO21 ahead of its D pin"
+
+# the eco's status register bit, kept under its spare name
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare_44_flop_1"]
+reason = "STATUS.DRAINED registered in the core on a spare flop, into a two-flop pclk synchronizer of spare flops"
+
+# the drained run, over the bench's twelve runs, which the command allows no more of
+[[extra_bench]]
+top = "asrc_tb"
+files = ["build/eco1/tb/asrc_tb.sv"]
+plusargs = ["+test=drained +cases=build/eco1/tests/cases"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"

@@ -126,21 +126,24 @@ final: $(BUILD)/8_final.odb
 
 # hand-off views
 HANDOFF = build/handoff
-views: $(BUILD)/8_final.odb
-	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/8_final.gds $(HANDOFF)/asrc.gds
-	cp $(BUILD)/8_final.lef $(HANDOFF)/asrc.lef
-	cp $(BUILD)/8_final.v $(HANDOFF)/asrc.v
+define write_views
+	@mkdir -p $(2)
+	cp $(1)/8_final.gds $(2)/asrc.gds
+	cp $(1)/8_final.lef $(2)/asrc.lef
+	cp $(1)/8_final.v $(2)/asrc.v
 	for corner in slow fast; do \
-	  cp $(BUILD)/8_final_$$corner.lib $(HANDOFF)/asrc_$$corner.lib; \
-	  cp $(BUILD)/8_final_$$corner.spef $(HANDOFF)/asrc_$$corner.spef; \
+	  cp $(1)/8_final_$$corner.lib $(2)/asrc_$$corner.lib; \
+	  cp $(1)/8_final_$$corner.spef $(2)/asrc_$$corner.spef; \
 	  for mode in func shift; do \
-	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) -log $(BUILD)/logs/8_view_$${mode}_$$corner.log \
+	    BUILD_DIR=$(1) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) -log $(1)/logs/8_view_$${mode}_$$corner.log \
 	      flow/view_sdc.tcl || exit 1; \
-	    cp $(BUILD)/8_view_$${mode}_$$corner.sdc $(HANDOFF)/asrc_$${mode}_$$corner.sdc; \
+	    cp $(1)/8_view_$${mode}_$$corner.sdc $(2)/asrc_$${mode}_$$corner.sdc; \
 	  done; \
 	done
-	ls -l $(HANDOFF)
+	ls -l $(2)
+endef
+views: $(BUILD)/8_final.odb
+	$(call write_views,$(BUILD),$(HANDOFF))
 
 # sign-off: the command in both modes at every corner, then the project's own scripts, each of which
 # runs even when an earlier one fails, so one run gives every verdict; the target then fails when the
@@ -186,7 +189,7 @@ $(ECO1)/synth/asrc.v: $(ECO1)/design.json $(wildcard flow/synth/*) $(SDC)
 	$(MAKE) -f flow/synth/synth.mk RTL_DIR=$(ECO1)/rtl SYNTH_OUT=$(ECO1)/synth SYNTH_WORK=$(abspath $(ECO1)/work/syn) -B $@
 eco1-synth: $(ECO1)/synth/asrc.v
 
-$(STAMPS)/eco1.hash: FORCE flow/eco1.tcl flow/scripts/netlist_walk.tcl $(BUILD)/8_final.odb $(ECO1)/synth/asrc.v $(SDC) \
+$(STAMPS)/eco1.hash: FORCE flow/eco1.tcl flow/scripts/netlist_walk.tcl flow/scripts/routed_session.tcl $(BUILD)/8_final.odb $(ECO1)/synth/asrc.v $(SDC) \
   $(TECH_FILES)
 	$(stamp)
 $(ECO1_BUILD)/7_eco.odb: $(STAMPS)/eco1.hash
@@ -205,20 +208,7 @@ $(ECO1_BUILD)/8_final.odb: $(STAMPS)/eco1_final.hash
 eco1-final: $(ECO1_BUILD)/8_final.odb
 
 eco1-views: $(ECO1_BUILD)/8_final.odb
-	@mkdir -p $(ECO1_HANDOFF)
-	cp $(ECO1_BUILD)/8_final.gds $(ECO1_HANDOFF)/asrc.gds
-	cp $(ECO1_BUILD)/8_final.lef $(ECO1_HANDOFF)/asrc.lef
-	cp $(ECO1_BUILD)/8_final.v $(ECO1_HANDOFF)/asrc.v
-	for corner in slow fast; do \
-	  cp $(ECO1_BUILD)/8_final_$$corner.lib $(ECO1_HANDOFF)/asrc_$$corner.lib; \
-	  cp $(ECO1_BUILD)/8_final_$$corner.spef $(ECO1_HANDOFF)/asrc_$$corner.spef; \
-	  for mode in func shift; do \
-	    BUILD_DIR=$(ECO1_BUILD) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) \
-	      -log $(ECO1_BUILD)/logs/8_view_$${mode}_$$corner.log flow/view_sdc.tcl || exit 1; \
-	    cp $(ECO1_BUILD)/8_view_$${mode}_$$corner.sdc $(ECO1_HANDOFF)/asrc_$${mode}_$$corner.sdc; \
-	  done; \
-	done
-	ls -l $(ECO1_HANDOFF)
+	$(call write_views,$(ECO1_BUILD),$(ECO1_HANDOFF))
 
 signoff-eco1: eco1-views
 	@verdict=0; signoff run signoff/asrc_eco1.toml -j 8 --record --out build/signoff/asrc_eco1 || verdict=$$?; \

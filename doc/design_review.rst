@@ -6,7 +6,9 @@ design work, by reviewers who had no part in it. A second reading of the plan
 added the cases C1 to C6, and the first gate-level runs of sign-off added C7.
 The cases D1 to D6 were found by reading the records of route-6, D7 on
 run route-9, D8 to D10 on a clean rebuild of release 1.1, and D11 and D12 on
-run route-12, and D13 and D14 on run route-15. Each finding below was worked through the plan and the kit's
+run route-12, and D13 and D14 on run route-15. ECO 1 (``STATUS.DRAINED``) was
+reviewed from the specification and the RTL patch alone, by a reviewer who had
+no part in it, which gave E1 to E8. Each finding below was worked through the plan and the kit's
 views, and the specification carries its fix. The test or run named
 in the last column is the one that shows the fault would be caught.
 
@@ -291,3 +293,64 @@ in the last column is the one that shows the fault would be caught.
      - minor
      - One more M7 VDD strap west of the state macros; route-16 read 1.89%.
      - sign-off ir (route-16)
+   * - E1
+     - Both bits seen in different ``pclk`` cycles. ``STOPPED`` rises at the
+       ``clk`` edge at which the back end's last word enters the FIFO, so one
+       read can show ``STOPPED`` = 1 with a ``DRAINED`` = 1 from before that
+       word.
+     - serious
+     - A driver takes ``DRAINED`` only from a read that starts after a read
+       has returned ``STOPPED`` = 1 (interface, "Output drain status").
+     - ``drained`` run (ECO 1's bench), whose drains pass only under that rule
+   * - E2
+     - A ``STOPPED`` read soon after ``ENGINE_EN`` is cleared can return the 1
+       from before it was last set, or the one-cycle 1 that the scheduler's
+       last offer leaves when the FIR takes that job at the edge after
+       ``ENGINE_EN`` falls, and the next read then returns ``DRAINED`` = 1
+       with that job's word still to come.
+     - serious
+     - The ``STOPPED`` read must end its setup phase more than 50 ns after the
+       write that clears ``ENGINE_EN``.
+     - reasoning from the RTL only; no run provokes the one-cycle pulse, and
+       the ``drained`` run reads ``STOPPED`` 400 cycles after the write
+   * - E3
+     - A word between the queue and ``m_valid``, or between the back end and
+       ``asrc_out``, while the driver reads.
+     - none
+     - No fault: a queued word implies ``m_valid_q``, and every back-end word
+       enters the FIFO at its edge.
+     - ``drained`` run, which compares every fill level with ``m_valid``
+   * - E4
+     - ``rst_n`` alone, ``presetn`` alone, and a read in the first ``pclk``
+       cycles after each ends.
+     - none
+     - No fault in the values. With ``clk`` stopped before ``rst_n``,
+       ``STATUS`` reads 0xA, which the table now gives.
+     - ``drained`` run (both resets alone, reads at the first and third
+       ``pclk`` edge after the ``rst_n`` release)
+   * - E5
+     - The register map gave ``STATUS`` a reset value of 0, and left
+       ``STOPPED`` and ``LOCKED`` undefined at power-up unstated.
+     - minor
+     - Reset value 0x8 and the power-up row of the drain table.
+     - every run of ECO 1's bench reads 0x8 in the core reset
+   * - E6
+     - A driver cannot tell an ECO 1 part from a base part, and on a base part
+       its wait for ``DRAINED`` never ends.
+     - minor
+     - ``STATUS.DRAINED`` reads 1 during a core reset on ECO 1 and 0 on the
+       base.
+     - the released bench (bit 3 reserved, 0) and ECO 1's bench (0x8)
+   * - E7
+     - The read timing said a read sees the synchronizer output at its edge,
+       where the RTL loads the value from before the edge, so the lower bound
+       was 11 ns where it is 21 ns.
+     - minor
+     - Reworded, 21 ns.
+     - ``drained`` run, which holds ``DRAINED`` to ``m_valid`` as it stood 11
+       to 31 ns before each read, a window that holds the corrected bound
+   * - E8
+     - The coefficient commit that ``STOPPED`` gates.
+     - none
+     - No fault: the patch leaves ``coef_ok`` and the commit's gating alone.
+     - ``coef_access`` run of ECO 1's bench

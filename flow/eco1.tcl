@@ -3,18 +3,8 @@
 # STATUS[3]; each of its gates is taken from the nearest unused spare of its kind, and only the
 # touched nets are routed again
 set_thread_count 8
-suppress_message STA 1212
-suppress_message STA 1111
-source $::env(TECH_DIR)/corners.tcl
-read_db $::env(BASE_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source $::env(TECH_DIR)/layers.tcl
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2 0.7
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.2
-source $::env(TECH_DIR)/wire_rc.tcl
+set routed_db $::env(BASE_DB)
+source flow/scripts/routed_session.tcl
 source flow/scripts/netlist_walk.tcl
 
 set block [ord::get_db_block]

@@ -470,6 +470,20 @@ race the data:
   netlists of route-1, route-8 and route-11, and failed as it should on a netlist whose ``apb_pslverr``
   flop had lost its reset.
 
+Spare cells
+-----------
+
+``make check-spares`` (``flow/scripts/spare_cells.tcl``) and the scan chain
+script hold the spare cells of the base layout. On route-16's final database,
+which has no spares, the spare script fails with ``no spare flop in asrc`` and
+``register apb_prdata\[10\]_reg has no spare flop within 30 um``. On a copy of
+a placed database with spares, in which one spare flop's scan enable was moved
+to a scan enable net and its status set to PLACED, it fails with ``spare
+spare_10_flop_0 is PLACED, not FIRM`` and ``unused spare spare_10_flop_0 has
+pin SE off a tie cell``, and ``flow/scripts/scan_chains.tcl`` fails with
+``spare flop spare_10_flop_0 has its scan enable on
+fanout_net199_tree0_758_net``. Both pass on the unchanged database.
+
 ECO 1 test
 ----------
 

@@ -74,8 +74,7 @@ foreach register $registers {
   }
 }
 if {$worst > $reach} {
-  fail [format "register %s lies %s um from the nearest spare flop, over %.0f um" $worst_register \
-    [expr {$worst == Inf ? "over 30" : [format %.1f $worst]}] $reach]
+  fail [format "register %s has no spare flop within %.0f um" $worst_register $reach]
 }
 puts [format "registers: %d, farthest from a spare flop %s (%.1f um)" [llength $registers] $worst_register $worst]
 
@@ -143,9 +142,10 @@ foreach flop $spare_flops {
   dict incr kinds "flop on $root"
 }
 
-set cells [expr {[llength $spares] - [dict get $kinds tie]}]
+set ties [expr {[dict exists $kinds tie] ? [dict get $kinds tie] : 0}]
+set cells [expr {[llength $spares] - $ties}]
 puts [format "spare cells: %d (%.2f%% of %d instances) and %d tie cells, %.1f um2" \
-  $cells [expr {100.0 * $cells / $instances}] $instances [dict get $kinds tie] $area]
+  $cells [expr {100.0 * $cells / $instances}] $instances $ties $area]
 dict for {kind count} $kinds {
   puts "  $kind: $count"
 }

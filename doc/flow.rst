@@ -556,8 +556,11 @@ the placed cells in halves along the longer side until a part holds at most
 clusters are densest where the logic is, and puts one kit at each part's most
 central cell. A register then left more than 27 um from every cluster gets a
 cluster of its own. This leaves 3 um of the 30 um reach for legalization. The
-second flop of a cluster with a ``pclk`` register within 30 um hangs on
-``pclk``, and every other spare flop on ``clk``. Each spare flop is a sink of
+second flop of a cluster with at least 20 ``pclk`` registers within 15 um
+hangs on ``pclk``, and every other spare flop on ``clk``. Route-17 hung it on
+``pclk`` wherever one ``pclk`` register lay within 30 um, and the sparse
+``pclk`` leaves that reached those flops read 60.8 ps of clock slew at TT,
+over the 60 ps limit. Each spare flop is a sink of
 its clock's tree, because a flop with a tied clock would be an unclocked
 register for the timer. Its D, SE and SI are tied low, so it stays off the
 scan chains, and the chain walk and ``flow/scripts/scan_chains.tcl`` skip the

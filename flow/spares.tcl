@@ -117,9 +117,11 @@ while {[llength $far]} {
 }
 
 # kits
-# the second flop of a cluster with a pclk register within 30 um hangs on pclk, the others on clk;
-# each flop is a sink of its clock's tree, because a flop with a tied clock is unclocked for the
-# timer, and the eco keeps its clock pin or moves it to a leaf net of the other tree
+# the second flop of a cluster with at least 20 pclk registers within 15 um hangs on pclk, the
+# others on clk; route-17 hung it on pclk wherever one pclk register lay within 30 um, and the
+# sparse pclk leaves that then reached those flops read 60.8 ps of clock slew at TT. each flop is a
+# sink of its clock's tree, because a flop with a tied clock is unclocked for the timer, and the eco
+# keeps its clock pin or moves it to a leaf net of the other tree
 set clk_net [[$block findBTerm clk] getNet]
 set pclk_net [[$block findBTerm pclk] getNet]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -128,13 +130,10 @@ set spare_ties 0
 set cluster 0
 foreach site $sites {
   lassign $site centre_x centre_y
-  set flop_1_clock $clk_net
-  foreach register $pclk_registers {
-    if {[within $register $centre_x $centre_y [expr {30 * $dbu}]]} {
-      set flop_1_clock $pclk_net
-      break
-    }
-  }
+  set near [llength [lmap register $pclk_registers {
+    expr {[within $register $centre_x $centre_y [expr {15 * $dbu}]] ? $register : [continue]}
+  }]]
+  set flop_1_clock [expr {$near >= 20 ? $pclk_net : $clk_net}]
 
   # two rows of cells about the centre, which legalization then puts on free sites
   set offset(0) 0

@@ -160,7 +160,9 @@ proc take_spare {kind near {clock ""}} {
 
 # rewiring
 # each input leaves its tie net, and each output drives a new net; the touched nets are kept for
-# routing
+# routing. the incremental global route starts ahead of the edits, because it routes only the nets
+# that change while it is open, and route-17's eco left its 12 new nets without wires
+global_route -start_incremental
 set touched {}
 proc gate {inst inputs output_name} {
   # dont_touch held the spare through the base flow, and is set again once it is wired
@@ -235,7 +237,6 @@ foreach flop [list $level_flop $meta_flop $sync_flop $prdata] {
 
 # metal-only routing of the touched nets
 set touched [lsort -unique $touched]
-global_route -start_incremental
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

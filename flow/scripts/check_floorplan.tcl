@@ -377,11 +377,14 @@ proc next_flop {net} {
   return {}
 }
 
+# spare flops stay off the chains, which the spare and chain scripts hold
 set scan_flops {}
 set plain_flops 0
 foreach inst [$block getInsts] {
   set type [[$inst getMaster] getName]
-  if {[string match SDF* $type]} {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  } elseif {[string match SDF* $type]} {
     lappend scan_flops $inst
   } elseif {[string match DFF* $type] && ![string match DFFASRHQN* $type]} {
     incr plain_flops

@@ -137,6 +137,9 @@ proc centre_of {insts} {
 }
 proc take_spare {kind near {clock ""}} {
   lassign [centre_of $near] x y
+  return [take_spare_at $kind $x $y $clock [join [lmap inst $near {$inst getName}] ", "]]
+}
+proc take_spare_at {kind x y clock label} {
   set best ""
   set best_distance Inf
   foreach inst [$::block getInsts] {
@@ -150,11 +153,10 @@ proc take_spare {kind near {clock ""}} {
     }
   }
   if {$best eq ""} {
-    error "no unused spare $kind [expr {$clock eq "" ? "" : "on $clock "}]near [lmap inst $near {$inst getName}]"
+    error "no unused spare $kind [expr {$clock eq "" ? "" : "on $clock "}]near $label"
   }
   lappend ::used $best
-  puts [format "%s: %s, %.1f um from %s" $kind [$best getName] [expr {$best_distance / $::dbu}] \
-    [join [lmap inst $near {$inst getName}] ", "]]
+  puts [format "%s: %s, %.1f um from %s" $kind [$best getName] [expr {$best_distance / $::dbu}] $label]
   return $best
 }
 
@@ -233,6 +235,41 @@ foreach flop [list $level_flop $meta_flop $sync_flop $prdata] {
     estimate_parasitics -placement
     puts [format "hold at %s/D after %s: %.1f ps" [$flop getName] [$delay getName] [get_property $pin slack_min]]
   }
+}
+
+# slew on the new nets
+# route-18's first eco left eco1_status_level, 130 um from the core to the apb side on one INVx1, at
+# 520 ps of slew at SS against 320 ps. a load that reads over 240 ps at SS on the placement estimate
+# (a quarter inside the limit) gets the nearest unused spare buffer at the midpoint between its
+# driver and itself, until every load of a new net is inside
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set worst 0.0
+  foreach net [lsort -unique $touched] {
+    if {![string match eco1_* [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_load $iterm
+      }
+    }
+  }
+  puts [format "worst slew on the new nets: %.1f ps" $worst]
+  if {$worst <= 240.0} break
+  set net [$worst_load getNet]
+  lassign [[[driver_of $net] getInst] getLocation] driver_x driver_y
+  lassign [[$worst_load getInst] getLocation] load_x load_y
+  set buffer [take_spare_at buf [expr {($driver_x + $load_x) / 2.0}] [expr {($driver_y + $load_y) / 2.0}] "" \
+    "the middle of [$net getName]"]
+  set buffered [gate $buffer [list A $net] [$net getName]_[$buffer getName]]
+  set load [$worst_load getInst]
+  set held [$load isDoNotTouch]
+  $load setDoNotTouch 0
+  $worst_load disconnect
+  $worst_load connect $buffered
+  $load setDoNotTouch $held
 }
 
 # metal-only routing of the touched nets

@@ -1,15 +1,15 @@
 name,figure,value
 asrc,bench_fir_cycles_per_sample,64
-asrc,cell_area_um2,10135.9
+asrc,cell_area_um2,10260.9
 asrc,core_area_um2,55071.8
 asrc,die_area_um2,57120.9
 asrc,excepted_endpoints,2196
 asrc,exceptions,15
-asrc,hold_slack_ns,0.006556
+asrc,hold_slack_ns,0.008777
 asrc,max_delays_ns,1
 asrc,period_ns,1
-asrc,power_mw,86.6913
-asrc,setup_slack_ns,0.036282
+asrc,power_mw,87.3784
+asrc,setup_slack_ns,0.03627
 asrc,synth_cells,70580
 asrc,timed_endpoints,43540
-asrc,wire_length_um,517689
+asrc,wire_length_um,519970

@@ -5,6 +5,8 @@ set db [ord::get_db]
 
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
+  # the spares are dont_touch and stay as placed
+  if {[$inst isDoNotTouch]} continue
   if {[regsub {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] _ASAP7_75t_R twin]} {
     set master [$db findMaster $twin]
     if {$master ne "NULL"} {

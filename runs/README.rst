@@ -221,6 +221,42 @@ standard-cell area, macros aside (the macros add 19,902 um²).
      - 0 router, deck passed
      - 70,656 placed
      - 10,090
+   * - route-16
+     - sign-off from an empty build at bd8c410 (release 1.3)
+     - +36.3 (sign-off)
+     - 0
+     - +6.6 ps (sign-off)
+     - 0
+     - 0 router, deck passed
+     - 74,692 placed
+     - 10,136
+   * - route-17
+     - sign-off from an empty build at 4e90c6d, failed on clock slew at TT
+     - +25.9 (sign-off)
+     - 0
+     - +5.5 ps (sign-off)
+     - 0
+     - 0 router, deck passed
+     - 75,642 placed
+     - 10,232
+   * - route-18
+     - sign-off at f54d487 from route-17's scan database (release 1.4 base)
+     - +36.3 (sign-off)
+     - 0
+     - +8.8 ps (sign-off)
+     - 0
+     - 0 router, deck passed
+     - 75,931 placed
+     - 10,261
+   * - eco1-route-18
+     - ECO 1 on route-18's final database at 00d4e92, sign-off
+     - +36.3 (sign-off)
+     - 0
+     - +8.7 ps (sign-off)
+     - 0
+     - 0 router, deck passed
+     - 75,931 placed
+     - 10,261
 
 The records of these runs are in ``synthesis.rst``, ``placement.rst`` and
 ``clock_tree.rst``, ``route.rst``, ``power_grid.rst`` and ``signoff.rst``. Every clock tree
@@ -230,5 +266,6 @@ stage (``clock_tree.rst``), and route-7 and route-8 are built on it (``route.rst
 with tree cts-O and the trim stage, is the first run from an empty build folder that meets
 every limit except the RC correlation. Route-13, release 1.2, stitches the chains along the
 tree and brings the ECO's hold buffers from 2,316 to 323; route-15, its
-rebuild with the ECO's hold margins by class, to 238. The
+rebuild with the ECO's hold margins by class, to 238. Route-18 is release
+1.4's base with spare cells, and ``eco1.rst`` records ECO 1 on it. The
 testbench and mutant runs are recorded in ``verification.rst``.

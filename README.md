@@ -121,11 +121,11 @@ Open, not in `signoff/pending` (no sign-off check under it):
   databases, and ECO 1 ran on a copy of route-18's build folder at a later
   commit, in which make found every base stage up to date.
 - `signoff run --release` on route-18's base gave SIGNOFF FAIL: 29 passed,
-the record matched, and the faults check caught 5 of 7 planted faults. The RC
-correlation's fault cannot be judged while the clean design misses it, and the
-margins fault's build stopped on a dont_touch spare; the fault script now
-leaves dont_touch cells alone, and a second release run with it had not ended
-when this was written. No release run was made on ECO 1's configuration,
+the record matched, and the faults check caught 5 of 7 planted faults. The
+margins fault's build stopped on a dont_touch spare. With the fault script
+leaving dont_touch cells alone (commit c8320d6), a second release run on the
+same build gave SIGNOFF FAIL with 29 passed and 6 of 7 faults caught; the RC
+correlation's fault cannot be judged while the clean design misses it. No release run was made on ECO 1's configuration,
 whose `[[extra_bench]]` the release would not count.
 
 Known weaknesses:

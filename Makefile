@@ -1,21 +1,42 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-BUILD = build/asrc
-STAMPS = build/stamps
-TECH = build/tech
-NETLIST = build/synth/asrc.v
+# grade: base (core clock 1.0 GHz) or fast (1.1 GHz); each is built in a folder of its own from the
+# same RTL, scripts and floorplan, and the constraints take the core period from ASRC_CLK_PERIOD
+GRADE ?= base
+ifeq ($(GRADE),base)
+CLK_PERIOD = 1000
+GRADE_DIR = build
+CONFIG = asrc
+else ifeq ($(GRADE),fast)
+CLK_PERIOD = 909
+GRADE_DIR = build/fast
+CONFIG = asrc_fast
+else
+$(error GRADE is base or fast, not $(GRADE))
+endif
+export ASRC_CLK_PERIOD = $(CLK_PERIOD)
+# each grade's setup margins per stage, generated from its own run's slacks (make margins)
+export MARGINS = flow/stage_margins_$(GRADE).tcl
+
+BUILD = $(GRADE_DIR)/asrc
+STAMPS = $(GRADE_DIR)/stamps
+TECH = $(GRADE_DIR)/tech
+NETLIST = $(GRADE_DIR)/synth/asrc.v
 SDC = constraints/asrc_func.sdc
 SHIFT_SDC = constraints/asrc_shift.sdc
 
+# threads: the routing, trim and eco stages and sign-off take WIDE_THREADS, the rest four, so that
+# the two grades' pipelines side by side (make signoff) fit the machine's fifteen cores
+WIDE_THREADS = 7
 OPENROAD = openroad -no_init -no_splash -threads 4 -exit
-OPENROAD8 = openroad -no_init -no_splash -threads 8 -exit
+OPENROAD8 = openroad -no_init -no_splash -threads $(WIDE_THREADS) -exit
 export TECH_DIR = $(TECH)
 export BUILD_DIR = $(BUILD)
 export NETLIST
 export SDC
 
-.PHONY: all synth tech floorplan pdn scan place cts route trim eco final views signoff signoff-base checks check-clock check-clock-final \
+.PHONY: all synth tech floorplan pdn scan place cts route trim eco final views signoff signoff-grade signoff-build checks check-clock check-clock-final \
   check-floorplan-final check-slvt check-scan check-reset check-reset-final check-rc check-margins check-slews \
   check-buffer-runs check-spares \
   rc-fit rc-analysis margins image ci ci-flow check-floorplan clean-flow hold-buffers integration-figures FORCE
@@ -29,17 +50,23 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(basename $(@F)): inputs changed"; fi
 endef
 
+# the grade's period, a stamp input of synthesis and so of every later stage
+$(STAMPS)/grade.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "GRADE=$(GRADE) ASRC_CLK_PERIOD=$(CLK_PERIOD)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # synthesis and technology setup
-$(STAMPS)/synth.hash: FORCE $(wildcard rtl/*.sv) $(SDC) $(wildcard flow/synth/*)
+$(STAMPS)/synth.hash: FORCE $(wildcard rtl/*.sv) $(SDC) $(wildcard flow/synth/*) $(STAMPS)/grade.txt
 	$(stamp)
 $(NETLIST): $(STAMPS)/synth.hash
-	$(MAKE) -f flow/synth/synth.mk -B $(NETLIST)
+	$(MAKE) -f flow/synth/synth.mk SYNTH_OUT=$(GRADE_DIR)/synth SYNTH_WORK=$(abspath $(GRADE_DIR)/work/syn) -B $(NETLIST)
 synth: $(NETLIST)
 
 $(STAMPS)/tech.hash: FORCE flow/tech.tcl $(wildcard flow/rc_fit.tcl)
 	$(stamp)
 $(TECH)/corners.tcl: $(STAMPS)/tech.hash
-	$(OPENROAD) flow/tech.tcl
+	TECH_DIR=$(TECH) $(OPENROAD) flow/tech.tcl
 tech: $(TECH)/corners.tcl
 TECH_FILES = $(addprefix $(TECH)/,corners.tcl layers.tcl wire_rc.tcl cells.tcl dont_use.tcl vt.tcl)
 $(filter-out $(TECH)/corners.tcl,$(TECH_FILES)): $(TECH)/corners.tcl ;
@@ -64,7 +91,7 @@ $(BUILD)/4_scan.odb: $(STAMPS)/scan.hash
 	$(OPENROAD) -log $(BUILD)/logs/4_scan.log flow/scan.tcl
 scan: $(BUILD)/4_scan.odb
 
-$(STAMPS)/place.hash: FORCE flow/place.tcl flow/spares.tcl flow/scripts/netlist_walk.tcl flow/stage_margins.tcl $(BUILD)/4_scan.odb $(SDC) $(TECH_FILES)
+$(STAMPS)/place.hash: FORCE flow/place.tcl flow/fanout_trees.tcl flow/spares.tcl flow/scripts/netlist_walk.tcl $(MARGINS) $(BUILD)/4_scan.odb $(SDC) $(TECH_FILES)
 	$(stamp)
 $(BUILD)/5_place.odb: $(STAMPS)/place.hash
 	$(OPENROAD) -log $(BUILD)/logs/5_place.log flow/place.tcl
@@ -72,14 +99,14 @@ place: $(BUILD)/5_place.odb
 
 # clock tree, routing and final
 $(STAMPS)/cts.hash: FORCE flow/cts.tcl flow/clock_slew_tt.tcl flow/scripts/clock_branches.tcl flow/scripts/scan_stitch.tcl \
-  flow/scripts/netlist_walk.tcl flow/stage_margins.tcl $(BUILD)/5_place.odb $(SDC) $(TECH_FILES)
+  flow/scripts/netlist_walk.tcl $(MARGINS) $(BUILD)/5_place.odb $(SDC) $(TECH_FILES)
 	$(stamp)
 $(BUILD)/6_cts.odb: $(STAMPS)/cts.hash
 	$(OPENROAD) -log $(BUILD)/logs/6_cts.log flow/cts.tcl
 	$(OPENROAD) -log $(BUILD)/logs/6_cts_slew_tt.log flow/clock_slew_tt.tcl
 cts: $(BUILD)/6_cts.odb
 
-$(STAMPS)/route.hash: FORCE flow/route.tcl flow/stage_margins.tcl $(BUILD)/6_cts.odb $(SDC) $(TECH_FILES)
+$(STAMPS)/route.hash: FORCE flow/route.tcl $(MARGINS) $(BUILD)/6_cts.odb $(SDC) $(TECH_FILES)
 	$(stamp)
 $(BUILD)/7_route.odb: $(STAMPS)/route.hash
 	$(OPENROAD8) -log $(BUILD)/logs/7_route.log flow/route.tcl
@@ -99,7 +126,7 @@ trim: $(BUILD)/7_trim.odb
 # eco on the trimmed database and its extraction, then threshold swaps on the new route's
 # extraction, which keep every pin and wire in place
 $(STAMPS)/eco.hash: FORCE flow/eco.tcl flow/scripts/routed_session.tcl flow/scripts/hold_repair.tcl flow/scripts/upsize.tcl \
-  flow/scripts/macro_input_slew.tcl flow/eco_vt.tcl flow/stage_margins.tcl flow/extract.tcl \
+  flow/scripts/macro_input_slew.tcl flow/eco_vt.tcl $(MARGINS) flow/extract.tcl \
   $(BUILD)/7_trim.odb $(SDC) $(TECH_FILES)
 	$(stamp)
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.hash
@@ -125,7 +152,7 @@ $(BUILD)/8_final.odb: $(STAMPS)/final.hash
 final: $(BUILD)/8_final.odb
 
 # hand-off views
-HANDOFF = build/handoff
+HANDOFF = $(GRADE_DIR)/handoff
 define write_views
 	@mkdir -p $(2)
 	cp $(1)/8_final.gds $(2)/asrc.gds
@@ -146,17 +173,35 @@ views: $(BUILD)/8_final.odb
 	$(call write_views,$(BUILD),$(HANDOFF))
 
 # sign-off: the command in both modes at every corner, then the project's own scripts, each of which
-# runs even when an earlier one fails, so one run gives every verdict; the target then fails when the
+# runs even when an earlier one fails, so one run gives every verdict; a target then fails when the
 # command's verdict was FAIL (exit 1) or ERROR (exit 2), or when an own script failed
-# release 1.4 and eco 1 in turn, each run whatever the other gave
+# make signoff builds both grades side by side from whatever build/ holds (empty for a release) up to
+# their views; then, again side by side, each grade signs off its build while eco 1 is built on it, and
+# then signs off eco 1 (the fast grade's [frozen] starts from the base grade's final database, so the
+# sign-offs wait for both builds). each part runs whatever another gave; each grade's output goes to
+# build/signoff_base.log and build/signoff_fast.log
+SIGNOFF_JOBS = 7
 signoff:
-	@status=0; $(MAKE) signoff-base || status=$$?; $(MAKE) signoff-eco1 || status=$$?; exit $$status
+	@mkdir -p build
+	@echo "make signoff: base grade in build/signoff_base.log, fast grade in build/signoff_fast.log"
+	@$(MAKE) GRADE=base views > build/signoff_base.log 2>&1 & base=$$!; \
+	$(MAKE) GRADE=fast views > build/signoff_fast.log 2>&1 & fast=$$!; \
+	status=0; wait $$base || status=1; wait $$fast || status=1; \
+	$(MAKE) GRADE=base signoff-grade >> build/signoff_base.log 2>&1 & base=$$!; \
+	$(MAKE) GRADE=fast signoff-grade >> build/signoff_fast.log 2>&1 & fast=$$!; \
+	wait $$base || status=1; wait $$fast || status=1; \
+	grep -h "^SIGNOFF \|^make signoff\|^make\[1\]: \*\*\*" build/signoff_base.log build/signoff_fast.log; \
+	exit $$status
 
-signoff-base: views
-	@verdict=0; signoff run signoff/asrc.toml -j 8 --record --out build/signoff/asrc || verdict=$$?; \
+signoff-grade:
+	@status=0; $(MAKE) -j2 SIGNOFF_JOBS=4 signoff-build eco1-views || status=$$?; \
+	$(MAKE) signoff-eco1 || status=$$?; exit $$status
+
+signoff-build: views
+	@verdict=0; signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(CONFIG) || verdict=$$?; \
 	checks=0; $(MAKE) -k checks || checks=$$?; \
-	if [ $$verdict -ne 0 ]; then echo "make signoff-base: signoff run exited $$verdict (FAIL or ERROR)"; exit $$verdict; fi; \
-	if [ $$checks -ne 0 ]; then echo "make signoff-base: an own script failed"; exit $$checks; fi
+	if [ $$verdict -ne 0 ]; then echo "make signoff-build: signoff run $(CONFIG) exited $$verdict (FAIL or ERROR)"; exit $$verdict; fi; \
+	if [ $$checks -ne 0 ]; then echo "make signoff-build: an own script failed on $(CONFIG)"; exit $$checks; fi
 
 checks: check-clock-final check-floorplan-final check-slvt check-scan check-reset check-reset-final check-rc \
   check-margins check-slews check-buffer-runs check-spares
@@ -164,7 +209,7 @@ checks: check-clock-final check-floorplan-final check-slvt check-scan check-rese
 # eco 1: STATUS.DRAINED, a metal-only change on release 1.4's final database
 # the patches go on a copy of the released RTL, testbenches, cases and design.json, whose paths then
 # lead into the copy; the copy's synthesis is the netlist that equivalence proves the eco against
-ECO1 = build/eco1
+ECO1 = $(GRADE_DIR)/eco1
 ECO1_BUILD = $(ECO1)/asrc
 ECO1_HANDOFF = $(ECO1)/handoff
 .PHONY: eco1-copy eco1-synth eco1 eco1-final eco1-views signoff-eco1 eco1-checks eco1-check-clock eco1-check-scan \
@@ -211,10 +256,10 @@ eco1-views: $(ECO1_BUILD)/8_final.odb
 	$(call write_views,$(ECO1_BUILD),$(ECO1_HANDOFF))
 
 signoff-eco1: eco1-views
-	@verdict=0; signoff run signoff/asrc_eco1.toml -j 8 --record --out build/signoff/asrc_eco1 || verdict=$$?; \
+	@verdict=0; signoff run signoff/$(CONFIG)_eco1.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(CONFIG)_eco1 || verdict=$$?; \
 	checks=0; $(MAKE) -k eco1-checks || checks=$$?; \
-	if [ $$verdict -ne 0 ]; then echo "make signoff-eco1: signoff run exited $$verdict (FAIL or ERROR)"; exit $$verdict; fi; \
-	if [ $$checks -ne 0 ]; then echo "make signoff-eco1: an own script failed"; exit $$checks; fi
+	if [ $$verdict -ne 0 ]; then echo "make signoff-eco1: signoff run $(CONFIG)_eco1 exited $$verdict (FAIL or ERROR)"; exit $$verdict; fi; \
+	if [ $$checks -ne 0 ]; then echo "make signoff-eco1: an own script failed on $(CONFIG)_eco1"; exit $$checks; fi
 
 # the own scripts on the eco's database, with the patched testbenches and the patched RTL's netlist
 eco1-checks: eco1-check-clock eco1-check-scan eco1-check-reset eco1-check-slvt eco1-check-slews eco1-check-spares \
@@ -223,13 +268,13 @@ eco1-check-clock: $(ECO1_BUILD)/8_final.odb
 	ODB=$< SPEF_SLOW=$(ECO1_BUILD)/8_final_slow.spef SPEF_FAST=$(ECO1_BUILD)/8_final_fast.spef \
 	  $(OPENROAD) -log $(ECO1_BUILD)/logs/clock_8.log flow/scripts/clock_report.tcl
 eco1-check-scan: $(ECO1_BUILD)/8_final.odb
-	ODB=$< BENCH_DIR=$(ECO1)/tb CHECK_DIR=build/checks/eco1_scan python3 flow/scripts/gate_sim.py scan
+	ODB=$< BENCH_DIR=$(ECO1)/tb CHECK_DIR=$(GRADE_DIR)/checks/eco1_scan python3 flow/scripts/gate_sim.py scan
 eco1-check-reset: $(ECO1)/synth/asrc.v $(ECO1_BUILD)/8_final.odb
-	NETLIST=$(ECO1)/synth/asrc.v BENCH_DIR=$(ECO1)/tb CHECK_DIR=build/checks/eco1_reset python3 flow/scripts/gate_sim.py reset
-	ODB=$(ECO1_BUILD)/8_final.odb BENCH_DIR=$(ECO1)/tb CHECK_DIR=build/checks/eco1_reset_final \
+	NETLIST=$(ECO1)/synth/asrc.v BENCH_DIR=$(ECO1)/tb CHECK_DIR=$(GRADE_DIR)/checks/eco1_reset python3 flow/scripts/gate_sim.py reset
+	ODB=$(ECO1_BUILD)/8_final.odb BENCH_DIR=$(ECO1)/tb CHECK_DIR=$(GRADE_DIR)/checks/eco1_reset_final \
 	  python3 flow/scripts/gate_sim.py reset
 eco1-check-slvt: $(ECO1_BUILD)/8_final.odb
-	openroad -no_init -no_splash -python -exit flow/scripts/vt_share.py $<
+	openroad -no_init -no_splash -python -exit flow/scripts/vt_share.py --settings $(TECH)/vt.tcl $<
 eco1-check-slews: $(ECO1_BUILD)/8_final.odb
 	ODB=$< SPEF=$(ECO1_BUILD)/8_final_slow.spef $(OPENROAD) -log $(ECO1_BUILD)/logs/pin_slews.log flow/scripts/pin_slews.tcl
 eco1-check-spares: $(ECO1_BUILD)/8_final.odb
@@ -246,7 +291,7 @@ margins: $(BUILD)/8_final.odb
 
 # global-route capacitance against extraction, post-CTS slack against sign-off's, and the margins
 check-rc: $(BUILD)/8_final.odb
-	SIGNOFF_REPORT=build/signoff/asrc/report.json $(OPENROAD) -log $(BUILD)/logs/rc_correlation.log \
+	SIGNOFF_REPORT=build/signoff/$(CONFIG)/report.json $(OPENROAD) -log $(BUILD)/logs/rc_correlation.log \
 	  flow/scripts/rc_correlation.tcl
 check-margins: $(BUILD)/8_final.odb
 	CHECK_MARGINS=1 $(OPENROAD) -log $(BUILD)/logs/check_margins.log flow/scripts/stage_margins.tcl
@@ -258,11 +303,11 @@ rc-analysis: $(BUILD)/8_final.odb
 # scan shift through every chain of the final database, and four-state runs after reset on the
 # synthesized and the final netlists, all in icarus
 check-scan: $(BUILD)/8_final.odb
-	ODB=$< CHECK_DIR=build/checks/scan python3 flow/scripts/gate_sim.py scan
+	ODB=$< CHECK_DIR=$(GRADE_DIR)/checks/scan python3 flow/scripts/gate_sim.py scan
 check-reset: $(NETLIST)
-	CHECK_DIR=build/checks/reset python3 flow/scripts/gate_sim.py reset
+	CHECK_DIR=$(GRADE_DIR)/checks/reset python3 flow/scripts/gate_sim.py reset
 check-reset-final: $(BUILD)/8_final.odb
-	ODB=$< CHECK_DIR=build/checks/reset_final python3 flow/scripts/gate_sim.py reset
+	ODB=$< CHECK_DIR=$(GRADE_DIR)/checks/reset_final python3 flow/scripts/gate_sim.py reset
 
 # hold buffers of each stage, by the class of pin that each reaches, and the integration notes' figures
 hold-buffers: $(BUILD)/8_final.odb
@@ -287,7 +332,7 @@ check-floorplan-final: $(BUILD)/8_final.odb
 	ODB=$(BUILD)/8_final.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan_8.log flow/scripts/check_floorplan.tcl
 
 check-slvt: $(BUILD)/8_final.odb
-	openroad -no_init -no_splash -python -exit flow/scripts/vt_share.py $(BUILD)/8_final.odb
+	openroad -no_init -no_splash -python -exit flow/scripts/vt_share.py --settings $(TECH)/vt.tcl $(BUILD)/8_final.odb
 
 # feed points of the chip's bumps, committed, and rebuilt when the grid changes
 signoff/asrc.bumps.toml: $(BUILD)/3_pdn.odb flow/scripts/bumps.tcl
@@ -315,6 +360,8 @@ ci:
 	signoff run signoff/asrc.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function
 	$(MAKE) eco1-copy
 	signoff run signoff/asrc_eco1.toml --only lock,design,bench,coverage -j 8 --out build/signoff/ci-eco1
+	signoff run signoff/asrc_fast.toml --only lock -j 8 --out build/signoff/ci-fast
+	signoff run signoff/asrc_fast_eco1.toml --only lock -j 8 --out build/signoff/ci-fast-eco1
 	$(MAKE) ci-flow
 	signoff run signoff/asrc.toml --early $(BUILD)/4_scan.odb -j 8 --out build/signoff/ci-early
 

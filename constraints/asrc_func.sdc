@@ -1,5 +1,11 @@
+# core clock period in ps, the one figure that differs between the grades: 1000 for the base grade
+# (1.0 GHz) and 909 for the fast grade (1.1 GHz), from ASRC_CLK_PERIOD, which make sets from GRADE and
+# each sign-off configuration sets in its modes' vars; 1000 when it is unset. The resets' and the
+# crossings' set_max_delay follow it too
+set ::asrc_clk_period [expr {[info exists ::env(ASRC_CLK_PERIOD)] ? $::env(ASRC_CLK_PERIOD) : 1000}]
+
 # core clock
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $::asrc_clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -76,12 +82,12 @@ set_output_delay {*}$apb_clock -max 4500 [get_ports {scan_out[14] scan_out[15]}]
 
 # resets are asynchronous, and assertion must reach every synchronizer and
 # port gate within one core cycle
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $::asrc_clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clk and pclk are asynchronous, and every crossing passes a synchronizer or
 # is held stable while one settles, so only the path delay is bounded
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $::asrc_clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $::asrc_clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,3 +1,9 @@
+# core clock period in ps, the one figure that differs between the grades: 1000 for the base grade
+# (1.0 GHz) and 909 for the fast grade (1.1 GHz), from ASRC_CLK_PERIOD, which make sets from GRADE and
+# each sign-off configuration sets in its modes' vars; 1000 when it is unset. Shift mode's clocks
+# run at 100 MHz in both grades, so only the crossings' bound follows it here
+set ::asrc_clk_period [expr {[info exists ::env(ASRC_CLK_PERIOD)] ? $::env(ASRC_CLK_PERIOD) : 1000}]
+
 # core clock
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 300 [get_clocks clk]
@@ -67,7 +73,7 @@ set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # no chain crosses between clk and pclk, so the functional crossings keep
 # their functional bound
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $::asrc_clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $::asrc_clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

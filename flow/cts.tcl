@@ -455,7 +455,7 @@ estimate_parasitics -placement
 scan_hold_risk "in the tree's order"
 
 # repair, with hold at the fast corner
-source flow/stage_margins.tcl
+source $::env(MARGINS)
 repair_timing -setup -setup_margin $setup_margin(cts)
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin 5

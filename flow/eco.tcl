@@ -130,7 +130,7 @@ if {$setup < 0 || $hold < $port_hold_margin * 1e-12 || $electrical > 0 || [lleng
     }
   }
 
-  source flow/stage_margins.tcl
+  source $::env(MARGINS)
   repair_timing -setup -setup_margin $setup_margin(eco)
   # on route-12's routed extraction 851 of the 9,415 scan hops within one leaf net sat at 10 to 15 ps
   # of hold slack at FF, and a 15 ps margin on every path put 1,022 hold buffers on them; on route-13,

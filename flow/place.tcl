@@ -114,67 +114,23 @@ global_connect
 source flow/spares.tcl
 global_connect
 
-# buffer trees on wide nets
-# repair_design buffers a wide net along its steiner tree from the far end and leaves a chain
-# (route-15: 17 buffers in series on hold_load, 540 ps of the worst path). the loads of each data net
-# over 24 pins are split by location, as the tie nets are, and each group of at most 12 gets a
-# buffer at its centre, level by level. only the first level is held to 20 um
-proc buffer_loads {block net loads master level} {
-  set dbu [$block getDbUnitsPerMicron]
-  set inputs {}
-  set index 0
-  set span [expr {$level ? 1e9 : 20 * $dbu}]
-  foreach group [split_pins $loads 12 $span] {
-    set name "[$net getName]_tree${level}_$index"
-    regsub -all {[^A-Za-z0-9_]} $name _ name
-    set buffer [odb::dbInst_create $block $master fanout_$name]
-    set part [odb::dbNet_create $block fanout_${name}_net]
-    set sum_x 0
-    set sum_y 0
-    foreach pin $group {
-      lassign [pin_point $pin] x y
-      incr sum_x $x
-      incr sum_y $y
-      $pin disconnect
-      $pin connect $part
-    }
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $iterm connect $part
-      } elseif {[$iterm isInputSignal]} {
-        $iterm connect $net
-        lappend inputs $iterm
-      }
-    }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    incr index
-  }
-  if {[llength $inputs] > 12} {
-    return [expr {$index + [buffer_loads $block $net $inputs $master [expr {$level + 1}]]}]
-  }
-  return $index
-}
-set tree_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set tree_nets 0
-set tree_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
-    continue
-  }
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] <= 24} {
-    continue
-  }
-  if {[llength [lmap iterm $loads {expr {[[$iterm getMTerm] getName] in {CLK clk} ? $iterm : [continue]}}]]} {
-    continue
-  }
-  incr tree_buffers [buffer_loads $block $net $loads $tree_master 0]
-  incr tree_nets
-}
-puts "buffer trees: $tree_buffers buffers on $tree_nets nets"
+# fanout trees on wide data nets, by location, then the critical loads lifted onto each root
+source flow/fanout_trees.tcl
+set tree_roots [build_fanout_trees $block]
 global_connect
 detailed_placement
+estimate_parasitics -placement
+report_fanout_trees "by location"
+# the four least-slack loads within 50 ps of each net's worst; on release 1.4's scan database this
+# took the worst path after repair_design from 8 tree buffers (578.5 ps) to 1 (67.4 ps) and WNS from
+# -187.3 to -34.4 ps (runs/route.rst, placement study). LIFT_COUNT=0 leaves the trees by location
+set lift_count [expr {[info exists ::env(LIFT_COUNT)] ? $::env(LIFT_COUNT) : 4}]
+if {$lift_count > 0} {
+  lift_critical_loads $block $tree_roots 50 $lift_count
+  detailed_placement
+  estimate_parasitics -placement
+  report_fanout_trees "with critical loads lifted"
+}
 
 # spares held where legalization put them
 # FIRM keeps every later legalization off them, and dont_touch keeps repair from sizing or removing
@@ -189,10 +145,14 @@ foreach cell $spare_cells {
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
+estimate_parasitics -placement
+report_fanout_trees "after repair_design"
+report_tns
+report_wns
 
 # margin for the slack that the later stages lose
 estimate_parasitics -placement
-source flow/stage_margins.tcl
+source $::env(MARGINS)
 repair_timing -setup -setup_margin $setup_margin(place)
 detailed_placement
 check_placement
@@ -200,6 +160,7 @@ global_connect
 
 # slow corner
 estimate_parasitics -placement
+report_fanout_trees "after repair_timing"
 report_tns
 report_wns
 report_checks -corner slow -path_delay max -format end -group_path_count 10

@@ -32,7 +32,7 @@ global_route -start_incremental
 # slew and capacitance are held 30% inside their limits, because extraction reads the long data wires
 # about a third above the global route (route-13: an AO22x1 at 262 ps here and 396 ps extracted)
 repair_design -slew_margin 30 -cap_margin 30
-source flow/stage_margins.tcl
+source $::env(MARGINS)
 repair_timing -setup -setup_margin $setup_margin(global_route)
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin 5

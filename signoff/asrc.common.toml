@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/asrc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/asrc_shift.sdc"]
-
 # clock and reset pins, which the port budgets leave out
 [[timing.port]]
 name = "clk"

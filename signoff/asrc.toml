@@ -6,6 +6,17 @@ synth = "build/synth/asrc.v"
 odb = "build/asrc/8_final.odb"
 gds = "build/asrc/8_final.gds"
 
+# the modes, at the base grade's core period (ASRC_CLK_PERIOD in ps, read by both SDCs)
+[[mode]]
+name = "func"
+sdc = ["constraints/asrc_func.sdc"]
+vars = { ASRC_CLK_PERIOD = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/asrc_shift.sdc"]
+vars = { ASRC_CLK_PERIOD = "1000" }
+
 # planted faults of the own scripts, each run directly on the built files
 # every build step deletes what it rewrites before writing it, so that a file linked into the
 # build is replaced and its target left alone

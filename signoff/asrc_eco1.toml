@@ -6,18 +6,32 @@ synth = "build/eco1/synth/asrc.v"
 odb = "build/eco1/asrc/8_final.odb"
 gds = "build/eco1/asrc/8_final.gds"
 
-# metal only: release 1.4's cells, places, pins, outline and clock tree stay; the logic changes at
-# the three spare flops that eco 1 uses and at the read data register that takes STATUS[3]
+# the modes, at the base grade's core period (ASRC_CLK_PERIOD in ps, read by both SDCs)
+[[mode]]
+name = "func"
+sdc = ["constraints/asrc_func.sdc"]
+vars = { ASRC_CLK_PERIOD = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/asrc_shift.sdc"]
+vars = { ASRC_CLK_PERIOD = "1000" }
+
+# metal only: the base build's cells, places, pins, outline and clock tree stay; the logic changes at
+# the three spare flops that eco 1 takes and at the read data register that takes STATUS[3]. the eco
+# takes the nearest unused spare flops by query on the database it is given, so their names follow the
+# database (on release 1.4: spare_44_flop_1, spare_26_flop_1 and spare_27_flop_1) and are given here as
+# the spare flops' pattern; flow/eco1.tcl's log names the three it took
 [frozen]
 start = "build/asrc/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "logic"]
-except = ["spare_44_flop_1", "spare_26_flop_1", "spare_27_flop_1", "apb_prdata[3]_reg"]
-reason = "eco 1 forms STATUS.DRAINED: spare_44_flop_1 holds status_level[9] in the core, spare_26_flop_1 and spare_27_flop_1 are its two-flop pclk synchronizer, and apb_prdata[3]_reg loads the synchronized bit on a STATUS read through the spare AO21 ahead of its D pin"
+except = ["spare_*_flop_*", "apb_prdata[3]_reg"]
+reason = "eco 1 forms STATUS.DRAINED: one spare flop holds status_level[9] in the core, two more are its two-flop pclk synchronizer, and apb_prdata[3]_reg loads the synchronized bit on a STATUS read through a spare AO21 ahead of its D pin"
 
-# the eco's status register bit, kept under its spare name
+# the eco's status register bit, kept under its spare name; unused spare flops drive nothing
 [[crossing]]
 scheme = "synchroniser"
-from = ["spare_44_flop_1"]
+from = ["spare_*_flop_*"]
 reason = "STATUS.DRAINED registered in the core on a spare flop, into a two-flop pclk synchronizer of spare flops"
 
 # the drained run, over the bench's twelve runs, which the command allows no more of

@@ -1,6 +1,6 @@
 set build_dir $::env(BUILD_DIR)
 set log_dir [expr {[info exists ::env(LOG_DIR)] ? $::env(LOG_DIR) : "$build_dir/logs"}]
-set margins_file [expr {[info exists ::env(MARGINS)] ? $::env(MARGINS) : "flow/stage_margins.tcl"}]
+set margins_file [expr {[info exists ::env(MARGINS)] ? $::env(MARGINS) : "flow/stage_margins_base.tcl"}]
 set databases {
   place 5_place.odb
   cts 6_cts.odb
@@ -42,18 +42,25 @@ if {[info exists ::env(SLACKS)]} {
   }
 }
 
-# margins
-# each is the slack the stage loses by the end, in steps of 5 ps and at least 10 ps
+# margins, in steps of 5 ps
+# placement, ahead of the clock tree, repairs only the slack that it loses by the end, at least 10 ps.
+# from the tree on, each stage repairs to the slack that sign-off keeps (setup_target) plus what the
+# stage loses by the end, so that the slack after the tree predicts sign-off's and the later stages
+# hold it rather than gain it
+set setup_target 25
 foreach stage [lrange [dict keys $databases] 0 end-1] {
   set shift [expr {$slack($stage) - $slack(final)}]
-  set margin($stage) [expr {max(10, 5 * int(ceil($shift / 5.0)))}]
+  if {$stage eq "place"} {
+    set margin($stage) [expr {max(10, 5 * int(ceil($shift / 5.0)))}]
+  } else {
+    set margin($stage) [expr {5 * int(ceil(($setup_target + max(0.0, $shift)) / 5.0))}]
+  }
   puts [format "%-15s shift %6.1f ps, margin %d ps" $stage $shift $margin($stage)]
 }
 
 # eco margin
 # the eco sets the final slack, so it repairs to the slack that the block keeps at sign-off plus what
 # its own reroute and extraction lost on this run, taken against the margin that the run's eco used
-set setup_target 25
 if {![file exists $margins_file]} {
   error "$margins_file does not exist"
 }
@@ -69,10 +76,13 @@ if {[info exists ::env(CHECK_MARGINS)]} {
     error "$margins_file does not exist"
   }
   set failed 0
+  # placement may lose up to its margin; a later stage up to its margin over the target
   foreach stage [lrange [dict keys $databases] 0 end-1] {
     set shift [expr {$slack($stage) - $slack(final)}]
-    if {$shift > $setup_margin($stage)} {
-      puts [format "%s loses %.1f ps, over its margin of %d ps" $stage $shift $setup_margin($stage)]
+    set allowed [expr {$stage eq "place" ? $setup_margin($stage) : $setup_margin($stage) - $setup_target}]
+    if {$shift > $allowed} {
+      puts [format "%s loses %.1f ps, over the %d ps that its margin of %d ps allows" $stage $shift $allowed \
+        $setup_margin($stage)]
       set failed 1
     }
   }

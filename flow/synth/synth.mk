@@ -2,6 +2,9 @@
 RTL_DIR ?= rtl
 SYNTH_OUT ?= build/synth
 SYNTH_WORK ?= $(abspath build/work/syn)
+# the grade's core period in ps for abc, which the platform would otherwise read off the SDC's
+# -period, now a variable there
+ASRC_CLK_PERIOD ?= 1000
 SYNTH_RESULTS = $(SYNTH_WORK)/results/asap7/asrc/base
 SYNTH_REPORTS = $(SYNTH_WORK)/reports/asap7/asrc/base
 
@@ -14,7 +17,8 @@ synth: $(SYNTH_OUT)/asrc.v
 
 $(SYNTH_OUT)/asrc.v: $(wildcard $(RTL_DIR)/*.sv) constraints/asrc_func.sdc flow/synth/config.mk flow/synth/synth.tcl flow/synth/synth.mk
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/synth/config.mk) WORK_HOME=$(SYNTH_WORK) \
-	  RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=4 DONT_USE_CELLS='$(SYNTH_DONT_USE)' clean_synth synth
+	  RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=4 DONT_USE_CELLS='$(SYNTH_DONT_USE)' ABC_CLOCK_PERIOD_IN_PS=$(ASRC_CLK_PERIOD) \
+	  clean_synth synth
 	mkdir -p $(SYNTH_OUT)
 	cp $(SYNTH_RESULTS)/1_synth.odb $(SYNTH_OUT)/asrc.odb
 	cp $(SYNTH_REPORTS)/synth_stat.txt $(SYNTH_OUT)/synth_stat.txt

@@ -11,6 +11,45 @@ plain sequences of tool commands. The floorplan, the power grid and the clock
 structure are this block's own, and the rest can serve another ASAP7 block
 with its names changed.
 
+Grades
+------
+
+The block is built in two grades from the same RTL, scripts, floorplan and
+power grid: the base grade, with the core clock at 1.0 GHz, and the fast
+grade, at 1.1 GHz (909 ps). Make's ``GRADE`` (``base``, the default, or
+``fast``) picks one. It sets ``ASRC_CLK_PERIOD`` to 1000 or 909, which both
+SDCs read for the core clock's period and for every ``set_max_delay`` that
+follows the core period (the resets' and the crossings'); it hands the period
+to ABC in synthesis; and it puts the build under ``build/`` (base) or
+``build/fast/`` (fast), each with its own stamps, technology setup, checks and
+hand-off views. No SDC is copied per grade. Each sign-off configuration sets
+the same variable in its modes' ``vars``: ``signoff/asrc.toml`` and
+``signoff/asrc_eco1.toml`` 1000, ``signoff/asrc_fast.toml`` and
+``signoff/asrc_fast_eco1.toml`` 909. Port budgets stay in ps as the
+specification gives them, in both grades. The stage margins are one file per
+grade, ``flow/stage_margins_base.tcl`` and ``flow/stage_margins_fast.tcl``,
+each generated from its own grade's run (``make GRADE=fast margins``).
+
+Synthesis gives the same netlist in both grades: under ``ABC_AREA = 1`` the
+mapping script does not use the period, and the two netlists of commit
+014a83d differ only in their source-path attributes. The grades part at
+placement, where the critical loads that are lifted out of the fanout trees,
+every repair, the clock tree and the hold repair follow the grade's period.
+The outline, pins, pin order, macro places and power grid are the same, and
+the fast grade's ``[frozen]`` table proves ports, pins, pin order and outline
+against the base grade's final database, so that either grade drops into the
+same place on the chip.
+
+``make signoff`` builds both grades side by side up to their views, then, again
+side by side, signs off each grade's build while ECO 1 is built on it, and then
+signs off each ECO. Each grade's output goes to ``build/signoff_base.log`` and
+``build/signoff_fast.log``, and the target fails when any configuration or own
+script fails. The stages run at four threads and routing, the trim stage, the
+ECO and ECO 1 at ``WIDE_THREADS`` = 7, so that the two pipelines use at most 14
+of the machine's 15 cores; sign-off runs with ``-j 4`` while ECO 1 builds beside
+it and ``-j 7`` after. The thread counts are pinned, since a routed result
+repeats exactly only at the same count.
+
 Technology setup
 ----------------
 
@@ -255,85 +294,41 @@ The slack half of the requirement is met (3.0 ps on route-11). The correlation w
 Stage margins
 -------------
 
-Each stage repairs setup with a margin from ``flow/stage_margins.tcl``.
-``make margins`` (``flow/scripts/stage_margins.tcl``) measures each stage's
-worst slack at the slow corner in a session of its own, with the ``func``
-constraints and the parasitics of that stage: the placement estimate after
-placement and the clock tree, the global-route estimate after global routing,
-and extraction after detailed routing and at the end. A stage's margin is the
-slack that it loses by the final database, rounded up to 5 ps, with 10 ps at
-least, and the script writes the file. Given ``SLACKS`` and ``SLACKS_FROM``,
-it takes a recorded run's slacks instead. ``make check-margins`` measures a
-later run the same way and fails when a stage loses more than its margin.
+Each stage repairs setup with a margin from its grade's margins file,
+``flow/stage_margins_base.tcl`` or ``flow/stage_margins_fast.tcl`` (make
+exports it as ``MARGINS``). ``make margins`` (``flow/scripts/stage_margins.tcl``)
+measures each stage's worst slack at the slow corner in a session of its own,
+with the ``func`` constraints and the parasitics of that stage: the placement
+estimate after placement and the clock tree, the global-route estimate after
+global routing, and extraction after detailed routing and at the end. Given
+``SLACKS`` and ``SLACKS_FROM``, it takes a recorded run's slacks instead, and it
+writes the file.
 
-The ECO sets the final slack, so its margin follows another rule: the 25 ps
-of setup that the block keeps at sign-off, plus what the ECO's own reroute,
-extraction and threshold swaps lost on the run, taken against the margin that
-the run's ECO used, rounded up to 5 ps. The margins in use were derived from
-route-15's slacks (place 9.4, tree 11.0, global route 10.1, detailed route
-−67.8, final 7.0 ps), where the ECO repaired to 10 ps and sign-off read
-7.0 ps, which gives 30 ps for the ECO and 10 ps for every other stage.
-Route-16 was built with them and checked against them:
+Up to release 1.4 each stage repaired only the slack that it lost by the end,
+at least 10 ps, and the ECO repaired to the 25 ps that the block keeps at
+sign-off plus its own loss (30 ps). The slack was therefore gained after the
+clock tree: on route-18 the tree stage left +10.4 ps and sign-off read
++36.3 ps, 25.9 ps apart, over the specification's 25 ps for the post-CTS
+prediction. Since commit 014a83d the rule is:
 
-.. list-table::
-   :header-rows: 1
+- placement, ahead of the clock tree, repairs the slack that it loses by the
+  end, rounded up to 5 ps and at least 10 ps;
+- from the clock tree on, each stage (tree, global route, detailed route)
+  repairs to the 25 ps that sign-off keeps plus what the stage loses by the
+  end, rounded up to 5 ps, so that the slack after the tree predicts sign-off's
+  and the later stages hold it rather than gain it;
+- the ECO repairs to the 25 ps plus what its own reroute, extraction and
+  threshold swaps lost on the run, taken against the margin that the run's
+  ECO used, rounded up to 5 ps.
 
-   * - stage
-     - used by
-     - margin (ps)
-     - slack, route-16 (ps)
-     - lost, route-16 (ps)
-   * - placement
-     - ``flow/place.tcl``
-     - 10
-     - 11.0
-     - −25.3
-   * - clock tree
-     - ``flow/cts.tcl``
-     - 10
-     - 12.3
-     - −24.0
-   * - global route
-     - ``flow/route.tcl``
-     - 10
-     - 24.4
-     - −11.9
-   * - detailed route
-     - (none)
-     - 10
-     - 28.4
-     - −7.9
-   * - ECO
-     - ``flow/eco.tcl``
-     - 30
-     - 36.3 (final)
-     - −6.3
-   * - final
-     -
-     -
-     - 36.3
-     -
-
-A negative loss means that the slack rose by the end. The detailed-route
-slack is that of the route before the trim stage and the ECO. On route-16
-the detailed route gained 4.0 ps on the global route, where route-15 lost
-78 ps: the buffer trees removed the chains whose wires the global route read
-light, and the global route's 30% slew and capacitance margin sizes the
-drivers of long wires for what extraction reads (``runs/route.rst``,
-route-16). Derived from route-16 the margins stay at 10 ps and the ECO's
-falls to 25 ps, because its threshold swaps gained 6.3 ps over its repair.
-
-What a new block built with this flow must keep:
-
-- after placement and after the clock tree, 10 ps of setup on the placement
-  estimate; on route-16 neither stage lost slack by the end;
-- after global route, 10 ps of setup on the global-route estimate, with
-  slew and capacitance repaired 30% inside their limits; the detailed route
-  then reads about the same slack (route-16: +24.4 ps global, +28.4 ps
-  routed, 12.8 ps lost on the same tree with the older settings);
-- after the ECO, its repair margin of the sign-off target plus the ECO's own
-  loss, 30 ps for this block, which gave +36.3 ps at sign-off on route-16;
-- hold margins as below.
+``make check-margins`` measures a later run the same way and fails when
+placement loses more than its margin, or a later stage more than its margin
+over the 25 ps target, or when the final slack is under the target. The files
+in use were generated by this rule from route-18's slacks (place 11.0, tree
+10.4, global route 16.9, detailed route 11.0, final 36.3 ps), for both grades
+until the fast grade has a run of its own: placement 10 ps, the tree, global
+and detailed route 25 ps, the ECO 25 ps (route-18's ECO repaired to 30 ps and
+lost −6.3 ps).
 
 Hold is repaired with fixed margins in the stages: 5 ps after the clock tree
 and at global route. In the ECO (``flow/scripts/hold_repair.tcl``, commit
@@ -374,8 +369,10 @@ estimate, and the global route holds M2 to 0.3 of its tracks (adjustment
 Stages
 ------
 
-Databases are written to ``build/asrc/`` and logs to ``build/asrc/logs/``.
-The stages run on 4 threads, and routing, the trim stage and the ECO on 8.
+Databases are written to ``build/asrc/`` and logs to ``build/asrc/logs/``
+(``build/fast/asrc/`` for the fast grade). The stages run on 4 threads, and
+routing, the trim stage, the ECO and ECO 1 on ``WIDE_THREADS`` = 7 (8 up to
+release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +442,7 @@ The stages run on 4 threads, and routing, the trim stage and the ECO on 8.
 Each stage's target depends on a stamp in ``build/stamps/`` that holds the
 SHA-256 of each of its inputs: its scripts, the database before it, and from
 placement to the ECO the ``func`` constraints, the technology files and
-``flow/stage_margins.tcl``. The stamp is rewritten only when a hash changes.
+the grade's margins file. The stamp is rewritten only when a hash changes.
 A stage therefore reruns when the content of an input changes and never on a
 new date alone, so a fresh checkout, a copy or a touch reruns nothing. A stage
 that reruns and writes a different database reruns the stages after it.
@@ -455,7 +452,7 @@ target wanted. ``make clean-flow`` removes ``build/asrc/`` and the stamps of
 the floorplan to placement, so the next ``make place`` starts from the
 netlist. Note that ``constraints/asrc_func.sdc`` is an input of synthesis as
 well as of every stage from placement on, so any edit to it rebuilds the
-whole block. ``flow/rc_fit.tcl`` and ``flow/stage_margins.tcl`` are committed
+whole block. ``flow/rc_fit.tcl`` and the margins files are committed
 and written only by ``make rc-fit`` and ``make margins``. A new RC file
 reruns the technology setup and every stage from placement on, and a new
 margins file every stage from placement on.
@@ -499,17 +496,79 @@ transition in the constraints a far output buffer leaves the port's slew over
 320 ps.
 
 Before ``repair_design``, every data net with more than 24 loads gets a buffer
-tree. Its loads are split by location as the tie nets are, into groups of at
-most 12 pins within 20 um, each group is driven by a BUFx2 at its centre, and
-the buffers' inputs are split again, without the span limit, until the driver
-sees at most 12. Nets that reach a clock pin are left to the tree stage. Left
-to itself, ``repair_design`` buffers a wide net along its Steiner tree from
-the far end and leaves a chain. On route-15 that put 17 buffers in series on
-the holding register's enable in ``asrc_in``, 540 ps of the worst path, and
-10 on the select of the coefficient read mux. ``make check-buffer-runs``
-(``flow/scripts/buffer_runs.tcl``) fails when a path among the 1,000 worst of
-``func`` at SS holds a run of more than 6 buffers and inverters on a wire too
-short to need them at ``repair_design``'s repeater spacing (140.9 um).
+tree (``flow/fanout_trees.tcl``). Its loads are split by location as the tie
+nets are, into groups of at most 12 pins within 20 um, each group is driven by
+a BUFx2 at its centre, and the buffers' inputs are split again, without the
+span limit, until the driver sees at most 12; the upper levels, which drive
+the spread first-level buffers, are BUFx4. Nets that reach a clock pin are left
+to the tree stage. Left to itself, ``repair_design`` buffers a wide net along
+its Steiner tree from the far end and leaves a chain. On route-15 that put 17
+buffers in series on the holding register's enable in ``asrc_in``, 540 ps of
+the worst path, and 10 on the select of the coefficient read mux.
+
+Built by location alone, the trees put a critical load one or two levels down
+on every wide net of its path: route-18's worst path (``u_back.job_cycle[3]``
+to ``u_back.remod_integrator[80]``, the remodulator feedback) spent about
+400 ps in eight BUFx2 tree buffers. Once the trees stand and are legalized,
+the stage times the placement on the estimate, and on each tree's root net
+lifts the four loads with the least setup slack, among those within 50 ps of
+the net's worst, out of the tree onto the net's own driver, which the repairs
+then size for them; a tree buffer left without a load is taken out. A load
+with no constrained path stays in its tree. The placement study on route-18's
+scan database (flow of commit 014a83d; the trees by location are the same
+script with ``LIFT_COUNT=0 TREE_UPPER=BUFx2_ASAP7_75t_L``), after
+``repair_design`` and before ``repair_timing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, by location
+     - base, lifted
+     - fast, by location
+     - fast, lifted
+   * - worst ``clk`` path, tree buffers
+     - 8
+     - 1
+     - 8
+     - 1
+   * - their delay (ps)
+     - 578.5
+     - 67.4
+     - 578.5
+     - 67.4
+   * - WNS (ps)
+     - −187.3
+     - −34.4
+     - −278.3
+     - −125.4
+   * - TNS (ns)
+     - −42.7
+     - −1.4
+     - −121.5
+     - −46.5
+   * - tree buffers
+     - 4,956
+     - 4,925
+     - 4,956
+     - 4,925
+   * - their area (um2)
+     - 361.3
+     - 369.5
+     - 361.3
+     - 369.5
+   * - design area after placement's repair (um2)
+     - 30,033
+     - 30,046
+     - 30,034
+     - 30,046
+
+901 loads were lifted on 356 nets and 31 tree buffers taken out. Both grades
+then reach the placement margin, +10 ps, in ``repair_timing``. ``make
+check-buffer-runs`` (``flow/scripts/buffer_runs.tcl``) fails when a path among
+the 1,000 worst of ``func`` at SS holds a run of more than 6 buffers and
+inverters on a wire too short to need them at ``repair_design``'s repeater
+spacing (140.9 um).
 
 Spare cells
 -----------
@@ -650,7 +709,7 @@ names changed.
      - kit
      - design name, SRAM list, and the registers kept apart in
        ``synth.tcl``
-   * - ``flow/rc_fit.tcl``, ``flow/stage_margins.tcl``
+   * - ``flow/rc_fit.tcl``, ``flow/stage_margins_base.tcl``, ``flow/stage_margins_fast.tcl``
      - generated
      - all of it, fitted on this block's runs
    * - ``flow/view_sdc.tcl``

@@ -12,6 +12,21 @@ and sign-off's, as its report gives them, by
 that rest on the SRAM macros' typical-only views are marked as estimates, and
 the last section lists them.
 
+Grades
+------
+
+The block comes in two grades with the same design, abstract, pins and pin
+order: the base grade with ``clk`` at 1.0 GHz and the fast grade with ``clk``
+at 1.1 GHz (0.909 ns). Either drops into the same place on the chip: the fast
+grade's sign-off proves its ports, pins, pin order and outline equal to the
+base grade's final layout. Every other budget in this document is the same in
+both grades, and the port budgets stay in ps. The two differ in their cells,
+wires, clock tree and hold buffers, so each has its own hand-off views
+(``build/handoff/`` and ``build/fast/handoff/``), its own timing models and its
+own figures; the chip's constraints take the core period of the grade that it
+places. Both carry ECO 1 (``STATUS.DRAINED``), with views of their own
+(``build/eco1/handoff/`` and ``build/fast/eco1/handoff/``).
+
 Abstract
 --------
 
@@ -89,7 +104,8 @@ Clocking
      - hold uncertainty
    * - ``clk``
      - south edge, southwest corner
-     - 1.0 ns (10 ns in ``shift``)
+     - 1.0 ns in the base grade, 0.909 ns in the fast grade (10 ns in
+       ``shift``)
      - 30 ps (300 ps in ``shift``)
      - 8 ps
    * - ``pclk``

@@ -6,8 +6,9 @@ sigma-delta streams. Each stream arrives at 64·fs_in on the clock of its
 microphone or amplifier link, is filtered by a 2,048-bit polyphase FIR to
 multi-bit samples at 8·fs_out, raised to 64·fs_out by a half-band stage and a
 third-order comb, and leaves as one bit per sample from a fifth-order
-remodulator. The block runs on one core clock ``clk`` of 1.0 GHz, with its
-registers behind APB on an asynchronous 100 MHz ``pclk``. It is implemented
+remodulator. The block runs on one core clock ``clk`` of 1.0 GHz (base grade)
+or 1.1 GHz (fast grade, see Grades), with its registers behind APB on an
+asynchronous 100 MHz ``pclk``. It is implemented
 in ASAP7 as one flat level named ``asrc``. Ports, registers and the outcome of
 colliding requests are given in the interface document.
 
@@ -405,7 +406,7 @@ Clocks and resets
      - domain
    * - ``clk``
      - southwest corner
-     - 1.0 ns
+     - 1.0 ns (base grade), 0.909 ns (fast grade)
      - everything but the APB side
    * - ``pclk``
      - south edge
@@ -533,12 +534,17 @@ macro (218 ps typical, derated 10%).
      - 10,000 − 4,500 − 300 − register
      - about 5.2 ns
 
+In the fast grade the core period is 909 ps and every other figure stays: the
+stream input keeps about 369 ps, the strobes about 329 ps and the stream
+outputs about 359 ps, and a core stage about 660 ps for logic and wire with
+skew allowed.
+
 Port delays count from the mean clock arrival at the registers, so the clock
 tree's insertion delay does not come out of these budgets. Every port is
 registered next to its pin, and ``m_valid`` is gated by a reset synchronizer
 beside the east port rather than by the one at the southwest corner. Crossings
-are bounded with ``set_max_delay -ignore_clock_latency`` at 1 ns or less and
-``set_false_path -hold``.
+are bounded with ``set_max_delay -ignore_clock_latency`` at one core period
+(1 ns, or 0.909 ns in the fast grade) and ``set_false_path -hold``.
 
 Floorplan
 ---------
@@ -673,37 +679,35 @@ percentile) without following the layer mix, pin count or length, and even a
 fit to each net's routed length per layer reaches only 52%, so per-layer values
 alone cannot meet the requirement.
 
-Each stage repairs setup with a margin equal to the slack that route-1 lost
-from that stage to the final database, rounded up to 5 ps with 10 ps at least.
-``flow/scripts/stage_margins.tcl`` writes them to ``flow/stage_margins.tcl``.
+Each stage repairs setup with a margin from its grade's margins file, which
+``flow/scripts/stage_margins.tcl`` writes from a run's slacks at the slow
+corner. Placement, ahead of the clock tree, repairs the slack that it loses by
+the end (at least 10 ps). From the clock tree on, each stage repairs to the
+25 ps that sign-off keeps plus what it loses by the end, so that the post-CTS
+worst slack predicts sign-off's within the 25 ps required and the later stages
+hold the slack rather than gain it; the ECO repairs to the 25 ps plus its own
+loss. Up to release 1.4 the tree stage repaired to 10 ps and the ECO to 30 ps,
+and post-CTS slack lay 25.9 ps from sign-off's on route-18. The rule, the
+margins in use and the runs they come from are in the flow document (Stage
+margins).
 
-.. list-table::
-   :header-rows: 1
+Grades
+------
 
-   * - stage
-     - worst setup slack on route-1 (ps)
-     - lost to the final database (ps)
-     - margin (ps)
-   * - placement
-     - 24.3
-     - 16.5
-     - 20
-   * - clock tree
-     - −14.7
-     - −22.5
-     - 10
-   * - global route
-     - 15.8
-     - 8.0
-     - 10
-   * - detailed route and ECO
-     - 8.2
-     - 0.4
-     - 10
-
-The clock tree stage's slack lies below the final figure, because the repair at
-global route raises it again. Post-CTS worst slack lay 22.5 ps from sign-off's
-on route-1, within the 25 ps required.
+The block is delivered in two grades of the same design: the base grade with
+``clk`` at 1.0 GHz and the fast grade with ``clk`` at 1.1 GHz (909 ps). Every
+other target is the same in both: 30 ps setup and 8 ps hold uncertainty, 5%
+on-chip variation, the SS and FF corners, the port budgets in ps, APB and scan
+shift at 100 MHz, clock skew at most 80 ps and insertion at most 350 ps, SLVT at
+most 32% of the cells and a static drop of at most 2.5% per rail. Both grades
+have the same RTL, the same outline, pins and pin order, macro places and
+power grid, so that either drops into the same place on the chip, and both
+take ECO 1 (``STATUS.DRAINED``). The period is chosen at build time: make's
+``GRADE`` sets ``ASRC_CLK_PERIOD``, which both SDCs read for the core clock and
+for every bound that follows it (the resets' and the crossings'
+``set_max_delay``). The netlist after synthesis is the same in both grades;
+the grades differ from placement on, in repair, buffering, cell sizes and
+threshold flavours, the clock tree and hold buffers.
 
 State word layout
 -----------------

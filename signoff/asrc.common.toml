@@ -143,6 +143,3 @@ reason = "scan flops and the sixteen chains are put in after synthesis"
 module = "asrc_comb"
 text = ["scaled[27:23] == 5'b00000 || scaled[27:23] == 5'b11111"]
 reason = "the comb's four output phases have positive taps that sum to 16 (1 + 12 + 3, 3 + 12 + 1, 6 + 10 and 10 + 6), every v is a 24-bit sample, and a stream's comb state is zero or was left by its earlier samples, so I3 >>> 4 stays in the 24-bit range and the clip cannot act"
-
-[power]
-mode = "func"

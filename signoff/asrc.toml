@@ -17,6 +17,10 @@ name = "shift"
 sdc = ["constraints/asrc_shift.sdc"]
 vars = { ASRC_CLK_PERIOD = "1000" }
 
+# power on the bench's workload run at the grade's core period
+[power]
+mode = "func"
+
 # planted faults of the own scripts, each run directly on the built files
 # every build step deletes what it rewrites before writing it, so that a file linked into the
 # build is replaced and its target left alone

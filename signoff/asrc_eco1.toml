@@ -17,6 +17,10 @@ name = "shift"
 sdc = ["constraints/asrc_shift.sdc"]
 vars = { ASRC_CLK_PERIOD = "1000" }
 
+# power on the bench's workload run at the grade's core period
+[power]
+mode = "func"
+
 # metal only: the base build's cells, places, pins, outline and clock tree stay; the logic changes at
 # the three spare flops that eco 1 takes and at the read data register that takes STATUS[3]. the eco
 # takes the nearest unused spare flops by query on the database it is given, so their names follow the

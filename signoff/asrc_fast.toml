@@ -18,6 +18,11 @@ name = "shift"
 sdc = ["constraints/asrc_shift.sdc"]
 vars = { ASRC_CLK_PERIOD = "909" }
 
+# power on the bench's workload run at the grade's core period, which the bench takes as +period_ns
+[power]
+mode = "func"
+workload = "test=workload +period_ns=0.909"
+
 # drop-in: the fast grade keeps the base grade's ports, pins, pin order and outline, so that either
 # grade takes the same place on the chip
 [frozen]

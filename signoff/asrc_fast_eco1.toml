@@ -17,6 +17,11 @@ name = "shift"
 sdc = ["constraints/asrc_shift.sdc"]
 vars = { ASRC_CLK_PERIOD = "909" }
 
+# power on the bench's workload run at the grade's core period, which the bench takes as +period_ns
+[power]
+mode = "func"
+workload = "test=workload +period_ns=0.909"
+
 # eco 1 on the fast grade, by the same flow/eco1.tcl and patches. metal only: the fast build's cells,
 # places, pins, outline and clock tree stay; the logic changes at the three spare flops that eco 1
 # takes and at the read data register that takes STATUS[3]. the eco takes the nearest unused spare

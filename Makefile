@@ -176,16 +176,18 @@ views: $(BUILD)/8_final.odb
 # runs even when an earlier one fails, so one run gives every verdict; a target then fails when the
 # command's verdict was FAIL (exit 1) or ERROR (exit 2), or when an own script failed
 # make signoff builds both grades side by side from whatever build/ holds (empty for a release) up to
-# their views; then, again side by side, each grade signs off its build while eco 1 is built on it, and
-# then signs off eco 1 (the fast grade's [frozen] starts from the base grade's final database, so the
-# sign-offs wait for both builds). each part runs whatever another gave; each grade's output goes to
+# their views and eco 1 with its views; then, again side by side, each grade signs off its build and
+# then its eco 1 (the fast grade's [frozen] starts from the base grade's final database, so the
+# sign-offs wait for both builds). at most two routers and two sign-off runs share the machine: on
+# route-19, with both sign-offs beside both eco 1 routers, the kernel killed the fast grade's eco 1
+# for memory. each part runs whatever another gave; each grade's output goes to
 # build/signoff_base.log and build/signoff_fast.log
 SIGNOFF_JOBS = 7
 signoff:
 	@mkdir -p build
 	@echo "make signoff: base grade in build/signoff_base.log, fast grade in build/signoff_fast.log"
-	@$(MAKE) GRADE=base views > build/signoff_base.log 2>&1 & base=$$!; \
-	$(MAKE) GRADE=fast views > build/signoff_fast.log 2>&1 & fast=$$!; \
+	@$(MAKE) GRADE=base views eco1-views > build/signoff_base.log 2>&1 & base=$$!; \
+	$(MAKE) GRADE=fast views eco1-views > build/signoff_fast.log 2>&1 & fast=$$!; \
 	status=0; wait $$base || status=1; wait $$fast || status=1; \
 	$(MAKE) GRADE=base signoff-grade >> build/signoff_base.log 2>&1 & base=$$!; \
 	$(MAKE) GRADE=fast signoff-grade >> build/signoff_fast.log 2>&1 & fast=$$!; \
@@ -194,8 +196,7 @@ signoff:
 	exit $$status
 
 signoff-grade:
-	@status=0; $(MAKE) -j2 SIGNOFF_JOBS=4 signoff-build eco1-views || status=$$?; \
-	$(MAKE) signoff-eco1 || status=$$?; exit $$status
+	@status=0; $(MAKE) signoff-build || status=$$?; $(MAKE) signoff-eco1 || status=$$?; exit $$status
 
 signoff-build: views
 	@verdict=0; signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(CONFIG) || verdict=$$?; \

@@ -384,4 +384,7 @@ runs/asrc_route.png: $(BUILD)/8_final.odb flow/scripts/floorplan_shapes.py flow/
 runs/asrc_eco1.png: $(ECO1_BUILD)/8_final.odb flow/scripts/floorplan_shapes.py flow/scripts/floorplan_png.py
 	ODB=$< OUT=$(ECO1)/floorplan_shapes.json openroad -no_init -no_splash -python -exit flow/scripts/floorplan_shapes.py
 	klayout -zz -rd shapes_file=$(ECO1)/floorplan_shapes.json -rd png_file=$@ -r flow/scripts/floorplan_png.py
-image: runs/asrc_place.png runs/asrc_route.png runs/asrc_eco1.png
+runs/asrc_fast_route.png: build/fast/asrc/8_final.odb flow/scripts/floorplan_shapes.py flow/scripts/floorplan_png.py
+	ODB=$< OUT=build/fast/floorplan_shapes.json openroad -no_init -no_splash -python -exit flow/scripts/floorplan_shapes.py
+	klayout -zz -rd shapes_file=build/fast/floorplan_shapes.json -rd png_file=$@ -r flow/scripts/floorplan_png.py
+image: runs/asrc_place.png runs/asrc_route.png runs/asrc_eco1.png runs/asrc_fast_route.png

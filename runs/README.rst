@@ -257,6 +257,35 @@ standard-cell area, macros aside (the macros add 19,902 um²).
      - 0 router, deck passed
      - 75,931 placed
      - 10,261
+   * - place-study-19
+     - placement of route-18's scan database, trees by location against
+       critical loads lifted (base and fast period)
+     - −187.3 / −34.4 base, −278.3 / −125.4 fast (after repair_design)
+     - −42.7 / −1.4 ns base
+     - not run
+     - not run
+     - not run
+     - 4,956 / 4,925 tree buffers
+     - 10,131 / 10,144
+   * - route-19
+     - release 1.5 base (1.0 GHz), make signoff from an empty build, stages at
+       014a83d
+     - +24.0 (sign-off)
+     - 0
+     - +8.3 ps (sign-off)
+     - 0
+     - 0 router, deck passed
+     - 75,896 placed
+     - 10,272
+   * - route-19-fast
+     - release 1.5 fast grade (1.1 GHz), the same make signoff
+     - +20.1 (sign-off)
+     - 0
+     - +8.8 ps (sign-off)
+     - 0
+     - 0 router, deck passed
+     - 75,896 placed
+     - 10,273
 
 The records of these runs are in ``synthesis.rst``, ``placement.rst`` and
 ``clock_tree.rst``, ``route.rst``, ``power_grid.rst`` and ``signoff.rst``. Every clock tree
@@ -267,5 +296,7 @@ with tree cts-O and the trim stage, is the first run from an empty build folder 
 every limit except the RC correlation. Route-13, release 1.2, stitches the chains along the
 tree and brings the ECO's hold buffers from 2,316 to 323; route-15, its
 rebuild with the ECO's hold margins by class, to 238. Route-18 is release
-1.4's base with spare cells, and ``eco1.rst`` records ECO 1 on it. The
+1.4's base with spare cells, and ``eco1.rst`` records ECO 1 on it. Route-19 builds release
+1.5's two grades side by side, with fanout trees by timing and the setup repair at the tree
+stage (``route.rst``; the placement study is in ``doc/flow.rst``). The
 testbench and mutant runs are recorded in ``verification.rst``.

@@ -355,14 +355,16 @@ ci-flow: $(BUILD)/4_scan.odb $(TECH)/corners.tcl
 	ODB=$(BUILD)/4_scan.odb SDC=$(SHIFT_SDC) NAMES_ONLY=1 \
 	  $(OPENROAD) -log $(BUILD)/logs/check_shift.log flow/scripts/check_constraints.tcl
 
-# the goals wait for the whole run, because the outline goal is measured on the layout
+# the goals wait for the whole run, because the outline goal is measured on the layout. the fast
+# configurations run lock with design, since a run that judges nothing fails where no lock is found
 ci:
 	python3 model/check_model.py
 	signoff run signoff/asrc.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function
 	$(MAKE) eco1-copy
 	signoff run signoff/asrc_eco1.toml --only lock,design,bench,coverage -j 8 --out build/signoff/ci-eco1
-	signoff run signoff/asrc_fast.toml --only lock -j 8 --out build/signoff/ci-fast
-	signoff run signoff/asrc_fast_eco1.toml --only lock -j 8 --out build/signoff/ci-fast-eco1
+	signoff run signoff/asrc_fast.toml --only lock,design -j 8 --out build/signoff/ci-fast
+	$(MAKE) GRADE=fast eco1-copy
+	signoff run signoff/asrc_fast_eco1.toml --only lock,design -j 8 --out build/signoff/ci-fast-eco1
 	$(MAKE) ci-flow
 	signoff run signoff/asrc.toml --early $(BUILD)/4_scan.odb -j 8 --out build/signoff/ci-early
 

@@ -198,11 +198,13 @@ The test command, which CI runs, is
 It runs the model's own checks, `signoff run --only
 lock,design,bench,mutants,coverage`, the same command with `--only
 lock,design,bench,coverage` on ECO 1's patched copy (`signoff/asrc_eco1.toml`),
-`--only lock` on the fast grade's two configurations, the base grade's flow
-through global placement with its floorplan, scan and constraint checks, and
-`signoff run --early` on the placed database. The goals wait for the whole
-run, because the outline goal is measured on the layout. It took 18.7 minutes
-on a clean clone at commit 1ae42d4.
+`--only lock,design` on the fast grade's two configurations (design as well
+as lock, because a run that judges nothing fails where no lock is found), the
+base grade's flow through global placement with its floorplan, scan and
+constraint checks, and `signoff run --early` on the placed database. The goals
+wait for the whole run, because the outline goal is measured on the layout.
+It took 16.4 minutes on a clean clone with an empty HOME, beside the release
+run's routers.
 
 `make signoff` builds both grades side by side from the checkout to GDS, their
 hand-off views and ECO 1 with its views, then, again side by side, runs

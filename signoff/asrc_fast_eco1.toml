@@ -17,10 +17,12 @@ name = "shift"
 sdc = ["constraints/asrc_shift.sdc"]
 vars = { ASRC_CLK_PERIOD = "909" }
 
-# power on the bench's workload run at the grade's core period, which the bench takes as +period_ns
+# power on the bench's workload run at the grade's core period, which the bench takes as +period_ns.
+# the eco's copy of design.json gives every run +cases, so the run is named test=workload,cases=cases
+# (route-20's sign-off stopped power and ir with an error on the name test=workload)
 [power]
 mode = "func"
-workload = "test=workload +period_ns=0.909"
+workload = "test=workload,cases=cases +period_ns=0.909"
 
 # eco 1 on the fast grade, by the same flow/eco1.tcl and patches. metal only: the fast build's cells,
 # places, pins, outline and clock tree stay; the logic changes at the three spare flops that eco 1

@@ -392,9 +392,22 @@ failed on route-19 in both grades: the routing stages lost 3.6 and 2.9 ps
 (base) and 6.9 and 5.4 ps (fast) that their 25 ps margins did not hold, and the
 ECO, repaired to 25 ps, lost 1.0 and 3.6 ps, which left the base at +24.0 ps
 at sign-off, 1.0 ps under the 25 ps target, and the fast grade at +20.1 ps
-(its target is +10 ps). The files committed after route-19 hold the new
-margins; no run has been built with them yet. Both grades keep the 25 ps
-target in their margins, so the fast grade's repair aims past its +10 ps bar.
+(its target is +10 ps). The margins in the table were built on route-20
+(commit 0827f07). Its stage slacks were 12.1, 18.8, 35.2, 26.9 and 66.3 ps
+(base) and 12.1, 17.3, 35.7, 24.4 and 35.3 ps (fast) from placement to
+sign-off, and ``make check-margins`` passed on both grades. The ECO's repair
+to 30 ps lifted the base grade's worst group, the scheduler's order update,
+from the detailed route's 26.9 ps to 66.3 ps at sign-off, so the base
+grade's post-CTS slack (18.8 ps) now lies 47.5 ps from sign-off's, over the
+25 ps target, while the fast grade's lies 18.0 ps from it. The tree stage
+reached its own 25 ps (+25.7 ps on its view) before its 218 hold buffers and
+legalisation took it to 18.8 ps. ``make margins`` is not run on route-20:
+every stage from the tree on gained, so the rule would set each of them to
+25 ps again, the margins of route-19, whose ECO left the base 1.0 ps short. The next attempt is
+the tree stage's target: its margin raised by what its own hold repair
+costs, so that the ECO finds the worst group already repaired. Both grades
+keep the 25 ps target in their margins, so the fast grade's repair aims past
+its +10 ps bar.
 
 What a new block built with this flow must keep: placement repairs its own
 loss (10 ps here); from the tree on, every stage repairs to the sign-off

@@ -27,6 +27,47 @@ own figures; the chip's constraints take the core period of the grade that it
 places. Both carry ECO 1 (``STATUS.DRAINED``), with views of their own
 (``build/eco1/handoff/`` and ``build/fast/eco1/handoff/``).
 
+The sections below give route-16's figures of release 1.3. Release 1.5's run
+route-20 (commit 0827f07) measured the same layout figures on both grades'
+final databases: die, core inset, abstract obstructions, pins, straps and
+scan chains as below in both grades, and the clock trunk of 198.4 um whose
+end buffer the clock leaves 111.9 ps (base) and 112.0 ps (fast) after the pin
+at SS. Its sign-off figures for the chip, from ``runs/route-20_integration.txt``:
+
+.. list-table:: Release 1.5, run route-20
+   :header-rows: 1
+
+   * - figure
+     - base grade (1.0 GHz)
+     - fast grade (1.1 GHz)
+   * - mean ``clk`` arrival at the port registers, SS, TT, FF
+     - 245.3, 201.0, 178.6 ps
+     - 245.4, 201.1, 178.7 ps
+   * - mean ``pclk`` arrival at the port registers, SS, TT, FF
+     - 225.1, 164.0, 133.0 ps
+     - 224.2, 163.3, 132.6 ps
+   * - ``clk`` port registers' spread around the mean, SS (limit)
+     - 29.9 ps (50 ps)
+     - 32.0 ps (45.45 ps)
+   * - ``clk`` insertion and skew at SS (own clock script)
+     - 301.7 ps, 66.7 ps
+     - 302.6 ps, 67.4 ps
+   * - worst setup slack, ``func`` at SS
+     - +66.3 ps, internal
+     - +35.3 ps, internal
+   * - worst hold slack beyond 8 ps, FF
+     - +8.3 ps, internal (state macro write data)
+     - +5.9 ps, internal (coefficient macro write data)
+   * - static drop, VDD and VSS
+     - 1.92%, 1.86%
+     - 2.08%, 1.99%
+   * - power on the workload run at TT, of it macros, clock, leakage
+     - 87.38, 64.68, 8.55, 1.48 mW
+     - 92.15, 67.39, 9.35, 1.48 mW
+
+The sign-off command holds the port registers to 5% of the period around the
+mean arrival, 50 ps in the base grade and 45.45 ps in the fast grade.
+
 Abstract
 --------
 

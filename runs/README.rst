@@ -286,7 +286,25 @@ standard-cell area, macros aside (the macros add 19,902 um²).
      - 0 router, deck passed
      - 75,896 placed
      - 10,273
-
+   * - route-20
+     - release 1.5 base (1.0 GHz), make signoff from an empty build at
+       0827f07, with ECO 1
+     - +66.3 (sign-off)
+     - 0
+     - +8.3 ps (sign-off)
+     - 0
+     - 0 router, deck passed
+     - 75,896 placed
+     - 10,272
+   * - route-20-fast
+     - release 1.5 fast grade (1.1 GHz), the same make signoff, with ECO 1
+     - +35.3 (sign-off)
+     - 0
+     - +5.9 ps (sign-off)
+     - 0
+     - 0 router, deck passed
+     - 75,892 placed
+     - 10,272
 The records of these runs are in ``synthesis.rst``, ``placement.rst`` and
 ``clock_tree.rst``, ``route.rst``, ``power_grid.rst`` and ``signoff.rst``. Every clock tree
 run up to cts-E missed the insertion and skew limits on its own; route-6 met them once the
@@ -298,5 +316,7 @@ tree and brings the ECO's hold buffers from 2,316 to 323; route-15, its
 rebuild with the ECO's hold margins by class, to 238. Route-18 is release
 1.4's base with spare cells, and ``eco1.rst`` records ECO 1 on it. Route-19 builds release
 1.5's two grades side by side, with fanout trees by timing and the setup repair at the tree
-stage (``route.rst``; the placement study is in ``doc/flow.rst``). The
+stage (``route.rst``; the placement study is in ``doc/flow.rst``). Route-20
+is release 1.5's release run, one ``make signoff`` at one commit with the
+margins generated from route-19, and ECO 1 on both grades (``eco1.rst``). The
 testbench and mutant runs are recorded in ``verification.rst``.

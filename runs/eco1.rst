@@ -99,3 +99,119 @@ the spare cells (13 in use) and the floorplan script. The ECO was run on a copy
 of route-18's build folder, in which make found every base stage up to date,
 and not in one ``make signoff`` with the base. No ``signoff run --release`` was
 made on its configuration.
+
+Release 1.5: ECO 1 on both grades (route-20)
+--------------------------------------------
+
+On route-20 (commit 0827f07) ``make signoff`` applied the same
+``flow/eco1.tcl`` and patches to each grade's final database, the base
+grade's in ``build/eco1/`` and the fast grade's in ``build/fast/eco1/``, after
+each grade's views. The script took the same spares by query in both grades
+for the logic: ``spare_44_flop_1`` (bit 9 of the status register),
+``spare_26_flop_1`` and ``spare_27_flop_1`` (its synchronizer),
+``spare_45_nand_0`` and ``spare_45_nor_0`` (the drain flag),
+``spare_48_nand_1``, ``spare_48_nor_0``, ``spare_48_nor_1`` and
+``spare_48_ao_0`` (the read of ``STATUS[3]``), ``spare_44_inv_0`` and
+``spare_26_inv_0`` (the true outputs). No delay cell was needed (19.2 ps of
+hold at ``spare_27_flop_1/D`` on the estimate, in both grades).
+
+The slew loop on the crossing net ``eco1_status_level`` differed. In the fast
+grade it read 700.0 ps, took ``spare_40_buf_0`` at the net's midpoint, read
+242.1 ps, took ``spare_45_buf_0``, and ended at 224.3 ps: 13 spares in use. In
+the base grade it read 700.0 ps at ``spare_26_flop_1/D`` in each of its six
+rounds and put six spare buffers in a chain (``spare_40_buf_0``,
+``spare_50_buf_0``, ``spare_48_buf_0``, ``spare_23_buf_0``, ``spare_26_buf_0``,
+``spare_27_buf_0``), the last 13.6 um from the flop, before it stopped at its
+round limit: 17 spares in use. A fresh session on the base ECO's database with
+the same placement estimate reads 24.8 ps at that pin and 242.1 ps at the
+worst new-net pin, so the loop's reading in that session was stale, and the
+loop does not fail when it ends at its limit. Both are listed in the README;
+the chain costs wire and four spare buffers but no check failed on it.
+
+ECO 1 from the start of its script to GDS took 19.5 min (base) and 19.2 min
+(fast), to views 24.2 and 23.8 min, with the patched copy's synthesis (about
+3 min) ahead of it and the other grade's ECO 1 beside it, on 7 threads each.
+
+Base grade: ``SIGNOFF PASS asrc_eco1: 29 passed``.
+
+.. code-block:: text
+
+   SIGNOFF PASS asrc_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  frozen       9 of 9 items passed, 361 s
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=39
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ps)
+     - route-20 base
+     - ECO 1
+   * - setup SS, TT, FF in ``func``
+     - 66.3, 204.3, 277.9
+     - 66.3, 204.3, 277.5
+   * - hold SS, TT, FF in ``func``
+     - 32.9, 17.1, 8.3
+     - 32.9, 17.1, 8.3
+   * - setup SS, TT, FF in ``shift``
+     - 180.4, 437.3, 584.0
+     - 180.3, 437.3, 583.9
+   * - output setup SS, TT, FF in ``func`` (``m_valid``)
+     - 173.3, 279.8, 340.7
+     - 154.6, 267.6, 332.1
+
+Every register and macro slack is within 0.4 ps of the base's. The output
+setup slack of ``m_valid`` fell 18.7 ps at SS, since ECO 1's drain flag loads
+``u_out.m_valid_q`` with a spare NAND2 11.7 um away; it keeps 154.6 ps, but
+it is outside the 3 ps that ECO 1's target allows, and is listed. The drop
+(1.92% and 1.86%), clock slew (52.4 ps), power (87.38 mW) and cell area are
+the base's. Every own script on the ECO's database passed: clock insertion
+and skew (301.7 ps, 66.7 ps on ``clk``), scan shift through all 16 chains,
+both four-state reset runs, the SLVT share (15.61%), the tie and macro input
+slews, the spare cells (17 in use) and the floorplan script.
+
+Fast grade: ``SIGNOFF PASS asrc_fast_eco1: 29 passed``, from the
+sign-off that ran again at commit e140b41 on route-20's ECO 1 build. The first,
+in ``make signoff`` at 0827f07, stopped ``power`` and ``ir`` with an error on
+the configuration's workload name (``test=workload``, where the eco's copy
+names the run ``test=workload,cases=cases``) and was stopped; every check it
+had finished had passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS asrc_fast_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  frozen       9 of 9 items passed, 306 s
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=32
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ps)
+     - route-20 fast
+     - ECO 1
+   * - setup SS, TT, FF in ``func``
+     - 35.3, 164.6, 218.4
+     - 35.1, 164.6, 219.4
+   * - hold SS, TT, FF in ``func``
+     - 24.5, 17.3, 5.9
+     - 25.2, 17.3, 5.9
+   * - setup SS, TT, FF in ``shift``
+     - 100.7, 353.9, 498.8
+     - 100.7, 353.8, 498.8
+   * - output setup SS, TT, FF in ``func``
+     - 112.1 (``scan_out[4]``), 205.9, 260.2
+     - 96.2 (``m_valid``), 193.4, 250.0
+
+Every register and macro slack is within 1.1 ps of the fast grade's, and the
+worst output setup slack, now on ``m_valid``, fell 15.9 ps at SS for the same
+reason as in the base grade (listed). The drop (2.08% and 1.99%), clock slew
+(48.9 ps), power (92.15 mW) and cell area are the fast grade's. Every own
+script on the ECO's database passed (run by ``make signoff`` at 0827f07):
+clock insertion and skew (302.7 ps, 67.5 ps on ``clk``), scan shift through
+all 16 chains, both four-state reset runs, the SLVT share (15.92%), the tie and
+macro input slews, the spare cells (13 in use) and the floorplan script. The
+script found every object by query on a database it was not written on, with
+the same spares as the base grade's but for the crossing net's buffers.
+
+No ``signoff run --release`` was made on either ECO configuration (time).
+Report excerpts: ``route-20-eco1_reports.txt`` and
+``route-20-fast-eco1_reports.txt``.

@@ -305,6 +305,7 @@ standard-cell area, macros aside (the macros add 19,902 um²).
      - 0 router, deck passed
      - 75,892 placed
      - 10,272
+
 The records of these runs are in ``synthesis.rst``, ``placement.rst`` and
 ``clock_tree.rst``, ``route.rst``, ``power_grid.rst`` and ``signoff.rst``. Every clock tree
 run up to cts-E missed the insertion and skew limits on its own; route-6 met them once the

@@ -42,7 +42,7 @@ both grades (the listed RC row), and the fast grade's ECO 1 sign-off stopped
 run as the base's bench names it and not as the eco's copy does. Commit
 e140b41 names the run; the sign-off of the same ECO 1 build ran again at that
 commit. The commits after 0827f07 change only that configuration, `make ci`
-and records.
+and records; `.ci/run` passed on a clean clone at 4fb624e in 11.4 minutes.
 
 | grade | configuration | verdict (route-20) |
 |---|---|---|
@@ -133,7 +133,10 @@ Open, not in `signoff/pending` (no sign-off check under them):
   (29 passed; failed: faults), because the RC script's planted fault cannot be
   judged while that script fails on the clean design, as on route-11 and
   route-13; every other check passed and the record matched runs/signoff.csv.
-  FAST_RELEASE The two ECO configurations had no release run (time).
+  `asrc_fast` gave SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt,
+  levels, faults), since its configuration plants no fault. The release runs
+  of the two ECO configurations were started at 08:35 and had not ended when
+  this commit was written.
 - flow/eco1.tcl's slew loop read 700.0 ps at `spare_26_flop_1/D` in each of
   its six rounds on the base grade, while a fresh session on the ECO's
   database reads 24.8 ps there; the loop put six spare buffers in a chain on
@@ -222,8 +225,8 @@ as lock, because a run that judges nothing fails where no lock is found), the
 base grade's flow through global placement with its floorplan, scan and
 constraint checks, and `signoff run --early` on the placed database. The goals
 wait for the whole run, because the outline goal is measured on the layout.
-It took 16.4 minutes on a clean clone with an empty HOME, beside the release
-run's routers.
+It took 11.4 minutes on a clean clone with an empty HOME at commit 4fb624e
+(16.4 minutes at 59fe8a1, beside route-20's routers).
 
 `make signoff` builds both grades side by side from the checkout to GDS, their
 hand-off views and ECO 1 with its views, then, again side by side, runs

@@ -212,6 +212,7 @@ macro input slews, the spare cells (13 in use) and the floorplan script. The
 script found every object by query on a database it was not written on, with
 the same spares as the base grade's but for the crossing net's buffers.
 
-No ``signoff run --release`` was made on either ECO configuration (time).
+``signoff run --release`` gave SIGNOFF PASS, 30 passed, on both ECO
+configurations (at e140b41, route-20's ECO builds).
 Report excerpts: ``route-20-eco1_reports.txt`` and
 ``route-20-fast-eco1_reports.txt``.

@@ -134,9 +134,8 @@ Open, not in `signoff/pending` (no sign-off check under them):
   judged while that script fails on the clean design, as on route-11 and
   route-13; every other check passed and the record matched runs/signoff.csv.
   `asrc_fast` gave SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt,
-  levels, faults), since its configuration plants no fault. The release runs
-  of the two ECO configurations were started at 08:35 and had not ended when
-  this commit was written.
+  levels, faults), since its configuration plants no fault, and so did
+  `asrc_eco1` and `asrc_fast_eco1` (at e140b41): SIGNOFF PASS, 30 passed each.
 - flow/eco1.tcl's slew loop read 700.0 ps at `spare_26_flop_1/D` in each of
   its six rounds on the base grade, while a fresh session on the ECO's
   database reads 24.8 ps there; the loop put six spare buffers in a chain on

@@ -163,7 +163,9 @@ Stream input
 
 A word is accepted at every edge at which ``s_valid`` and ``s_ready`` are high.
 ``s_ready`` is low while the core is in reset and for one cycle whenever the
-input holding register cannot be written to the ring in that cycle. The source
+input holding register cannot be written to the ring in that cycle. It also
+stays low while the holding register keeps a word that would replace bits that
+the FIR is still reading for the same stream, for at most about 520 cycles. The source
 must not change ``s_data`` or ``s_stream`` while ``s_valid`` is high and
 ``s_ready`` low.
 
@@ -368,7 +370,11 @@ Outcome where requests meet
      - the read goes first; the write waits in the holding register and
        ``s_ready`` is low for that cycle. A job's window never contains the word
        being written, because each job is checked against the write counter
-       when it is queued.
+       when it is queued and when the FIR takes it, and a word that would
+       replace bits of a sample being read waits until that sample ends.
+   * - words that replace bits of a queued job's window before the FIR takes it
+     - the job is silent, ``XRUN`` is set for the stream, and the stream waits
+       for its start again
    * - ``fs_in`` and ``fs_out`` of one group in one cycle
      - the input strobe is counted first, so the fraction is 0 and the frame
        count already includes the new frame

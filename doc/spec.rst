@@ -224,10 +224,26 @@ At the time the job is queued it is checked against the stream's counters:
    start again, as after an enable. The error stays reported.
 #. Otherwise the job is normal.
 
-The overrun limit leaves room for one more word while the job waits. A silent
-job runs through the FIR like any other, but its eight FIR samples are 0, which
-is silence (zero history bits would stand for −1 and give negative full
-scale).
+The overrun limit leaves room for one more word at the check. A source that
+lags and then catches up can deliver several more while the job waits, so the
+window is checked again when the FIR takes a normal job. Two cycles after the
+take the FIR reads the stream's write counter, which by then also counts a word
+still waiting in the input holding register. If ``lo − (W − 4096) < 0``, bits
+of the window have been replaced, and the job turns silent and ends as in step
+3: ``XRUN`` is set and the stream waits for its start again. Its first sample
+has not reached its last cycle by then, so all eight samples are silent.
+
+While the FIR reads a sample ``i`` of a normal job, a word for that stream that
+would replace one of its bits, that is a word written at ``W > lo_i + 3968``
+with ``lo_i = n_i − 2047``, waits in the input holding register until no sample
+being read needs those bits. The input side decides from counts one cycle old,
+so a new word waits from ``W > lo_i + 3840`` and leaves the holding register as
+soon as the exact limit allows. A word can wait this way for at most the rest
+of the job, about 520 cycles.
+
+A silent job runs through the FIR like any other, but its eight FIR samples
+are 0, which is silence (zero history bits would stand for −1 and give negative
+full scale).
 
 The queue holds at most one job per stream, in order of queuing. A new job for
 a stream whose job is still queued replaces that job's frame and sets ``LATE``.
@@ -450,7 +466,8 @@ Crossings
        when the acknowledge toggle changes
    * - status events
      - core to APB
-     - one toggle per event bit, synchronized and turned into a sticky bit
+     - one toggle per event bit, synchronized, turned into a sticky bit and
+       returned to the core as the acknowledge
    * - ``LOCKED``, ``STOPPED``, ``DRAINED``
      - core to APB
      - two-flop synchronizers of levels, registered once in the core
@@ -458,8 +475,12 @@ Crossings
      - both
      - a synchronizer of the other domain's reset
 
-An event bit toggles at most once per 512 cycles, far slower than its
-synchronizer, so no two events merge. While either reset is seen and for two
+An event bit toggles only when the APB side's copy of its toggle, returned
+through a second two-flop synchronizer in the core, equals the toggle. An event
+that arrives before then is held and sent when the copy returns, so events of
+one bit closer together than that round trip (about three ``pclk`` and three
+``clk`` cycles) merge into one. The status bits are sticky, so no event is
+lost. While either reset is seen and for two
 cycles after, each receiver's edge reference follows its synchronizer output,
 so a reset of one side alone gives no false event and never replays a command.
 While ``presetn`` is seen, the core uses the reset values of the configuration.

@@ -9,7 +9,7 @@ diff -ru a/rtl/asrc.sv b/rtl/asrc.sv
    logic [31:0]      late_event;
    logic [31:0]      xrun_event;
    logic [31:0]      overload_event;
-@@ -363,7 +364,8 @@
+@@ -381,7 +382,8 @@
      .m_valid       (m_valid),
      .m_ready       (m_ready),
      .m_data        (m_data),
@@ -19,7 +19,7 @@ diff -ru a/rtl/asrc.sv b/rtl/asrc.sv
    );
  
    // APB side and crossings
-@@ -390,6 +392,7 @@
+@@ -408,6 +410,7 @@
      .lag               (lag),
      .timeout           (timeout),
      .stopped           (stopped),
@@ -57,7 +57,7 @@ diff -ru a/rtl/asrc_cdc_event.sv b/rtl/asrc_cdc_event.sv
    input  logic [7:0]  locked,
    input  logic [31:0] late_event,
    input  logic [31:0] xrun_event,
-@@ -14,13 +15,14 @@
+@@ -14,6 +15,7 @@
    output logic [31:0] overload_set,
    output logic [7:0]  track_error_set,
    output logic        status_stopped,
@@ -65,15 +65,16 @@ diff -ru a/rtl/asrc_cdc_event.sv b/rtl/asrc_cdc_event.sv
    output logic [7:0]  status_locked
  );
  
-   // core side
-   logic         rst_q;
-   logic [103:0] event_toggle;
+@@ -27,7 +29,7 @@
+   logic [103:0] event_request;
+   logic [103:0] event_ack;
+   logic [103:0] event_idle;
 -  logic [8:0]   status_level;
 +  logic [9:0]   status_level;
  
-   always_ff @(posedge clk) begin
-     rst_q <= core_rst;
-@@ -33,14 +35,14 @@
+   assign event_request = event_pending | {track_error_event, overload_event, xrun_event, late_event};
+   assign event_idle    = ~(event_toggle ^ event_ack);
+@@ -45,14 +47,14 @@
  
    // levels are registered once so that every synchronizer input comes from a single flop
    always_ff @(posedge clk) begin
@@ -90,7 +91,7 @@ diff -ru a/rtl/asrc_cdc_event.sv b/rtl/asrc_cdc_event.sv
  
    asrc_sync #(
      .WIDTH (104)
-@@ -51,7 +53,7 @@
+@@ -63,7 +65,7 @@
    );
  
    asrc_sync #(
@@ -99,7 +100,7 @@ diff -ru a/rtl/asrc_cdc_event.sv b/rtl/asrc_cdc_event.sv
    ) u_status_sync (
      .clk (pclk),
      .d   (status_level),
-@@ -70,5 +72,6 @@
+@@ -91,5 +93,6 @@
    assign track_error_set = event_set[103:96];
    assign status_stopped  = status_sync[0];
    assign status_locked   = status_sync[8:1];

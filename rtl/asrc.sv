@@ -98,8 +98,14 @@ module asrc (
   logic [7:0]       fs_out_q;
   logic [7:0]       frame_tick;
   logic [7:0][13:0] frame_count;
-  logic             restart_valid;
-  logic [4:0]       restart_stream;
+  logic [31:0]      restart;
+  logic [1:0]       guard_valid;
+  logic [1:0][4:0]  guard_stream;
+  logic [1:0][19:0] guard_low;
+  logic             recheck;
+  logic             recheck_spoil;
+  logic             spoil_valid;
+  logic [4:0]       spoil_stream;
   logic [4:0]       check_stream;
   logic             check_started;
   logic [19:0]      check_write_count;
@@ -128,12 +134,16 @@ module asrc (
     .stream_active     (stream_active),
     .frame_tick        (frame_tick),
     .frame_count       (frame_count),
-    .restart_valid     (restart_valid),
-    .restart_stream    (restart_stream),
+    .restart           (restart),
     .check_stream      (check_stream),
     .check_started     (check_started),
     .check_write_count (check_write_count),
     .check_start_count (check_start_count),
+    .guard_valid       (guard_valid),
+    .guard_stream      (guard_stream),
+    .guard_low         (guard_low),
+    .recheck           (recheck),
+    .recheck_spoil     (recheck_spoil),
     .ring_read_en      (ring_read_en),
     .ring_read_addr    (ring_read_addr),
     .ring_ce           (ring_ce),
@@ -227,14 +237,15 @@ module asrc (
     .check_started     (check_started),
     .check_write_count (check_write_count),
     .check_start_count (check_start_count),
-    .restart_valid     (restart_valid),
-    .restart_stream    (restart_stream),
+    .restart           (restart),
     .job_valid         (job_valid),
     .job_ready         (job_ready),
     .job_stream        (job_stream),
     .job_position      (job_position),
     .job_step          (job_step),
     .job_silent        (job_silent),
+    .spoil_valid       (spoil_valid),
+    .spoil_stream      (spoil_stream),
     .fir_idle          (fir_idle),
     .back_idle         (back_idle),
     .stopped           (stopped),
@@ -274,6 +285,13 @@ module asrc (
     .ring_read_en   (ring_read_en),
     .ring_read_addr (ring_read_addr),
     .ring_rdata     (ring_rdata),
+    .guard_valid    (guard_valid),
+    .guard_stream   (guard_stream),
+    .guard_low      (guard_low),
+    .recheck        (recheck),
+    .recheck_spoil  (recheck_spoil),
+    .spoil_valid    (spoil_valid),
+    .spoil_stream   (spoil_stream),
     .coef_read_en   (coef_read_en),
     .coef_addr_even (coef_addr_even),
     .coef_addr_odd  (coef_addr_odd),

@@ -18,16 +18,28 @@ module asrc_cdc_event (
 );
 
   // core side
+  // a bit toggles again only after the apb side's copy has come back equal, and an event that
+  // arrives before then waits in event_pending. events closer than that round trip merge into
+  // one, which the sticky status bits allow.
   logic         rst_q;
   logic [103:0] event_toggle;
+  logic [103:0] event_pending;
+  logic [103:0] event_request;
+  logic [103:0] event_ack;
+  logic [103:0] event_idle;
   logic [8:0]   status_level;
+
+  assign event_request = event_pending | {track_error_event, overload_event, xrun_event, late_event};
+  assign event_idle    = ~(event_toggle ^ event_ack);
 
   always_ff @(posedge clk) begin
     rst_q <= core_rst;
     if (rst_q) begin
-      event_toggle <= '0;
+      event_toggle  <= '0;
+      event_pending <= '0;
     end else begin
-      event_toggle <= event_toggle ^ {track_error_event, overload_event, xrun_event, late_event};
+      event_toggle  <= event_toggle ^ (event_request & event_idle);
+      event_pending <= event_request & ~event_idle;
     end
   end
 
@@ -61,6 +73,15 @@ module asrc_cdc_event (
   always_ff @(posedge pclk) begin
     event_seen <= event_sync;
   end
+
+  // acknowledge
+  asrc_sync #(
+    .WIDTH (104)
+  ) u_ack_sync (
+    .clk (clk),
+    .d   (event_seen),
+    .q   (event_ack)
+  );
 
   assign event_set = link_ready ? (event_sync ^ event_seen) : '0;
 

@@ -14,12 +14,16 @@ module asrc_in (
   input  logic [31:0]      stream_active,
   input  logic [7:0]       frame_tick,
   input  logic [7:0][13:0] frame_count,
-  input  logic             restart_valid,
-  input  logic [4:0]       restart_stream,
+  input  logic [31:0]      restart,
   input  logic [4:0]       check_stream,
   output logic             check_started,
   output logic [19:0]      check_write_count,
   output logic [19:0]      check_start_count,
+  input  logic [1:0]       guard_valid,
+  input  logic [1:0][4:0]  guard_stream,
+  input  logic [1:0][19:0] guard_low,
+  input  logic             recheck,
+  output logic             recheck_spoil,
   input  logic [3:0]       ring_read_en,
   input  logic [7:0]       ring_read_addr,
   output logic [3:0]       ring_ce,
@@ -74,9 +78,14 @@ module asrc_in (
   logic [3:0]   hold_macro;
   logic [7:0]   hold_addr;
   logic [127:0] hold_data;
+  logic [4:0]   hold_stream;
+  logic [12:0]  hold_count;
+  logic         hold_guard;
   logic         hold_load;
   logic         hold_drain;
   logic         hold_clk;
+  logic         hold_write;
+  logic [31:0]  guard_hit;
 
   // word lookup
   logic        word_started;
@@ -85,6 +94,7 @@ module asrc_in (
   logic [7:0]  word_addr;
   logic        word_try;
   logic        word_blocked;
+  logic        word_guarded;
   logic        word_leave;
 
   // the stream is also kept one-hot, to keep the counter lookup and update off a 400-load net.
@@ -99,12 +109,14 @@ module asrc_in (
   assign word_macro   = 4'b0001 << word_count[1:0];
   assign word_addr    = {word_stream, word_count[4:2]};
   assign word_try     = word_valid && word_started && !hold_valid;
-  assign word_blocked = |(word_macro & ring_read_en);
+  assign word_guarded = |(word_select & guard_hit);
+  assign word_blocked = |(word_macro & ring_read_en) || word_guarded;
   assign word_leave   = word_valid && !hold_valid;
 
   // holding register
   assign hold_load  = word_try && word_blocked;
-  assign hold_drain = hold_valid && !(|(hold_macro & ring_read_en));
+  assign hold_write = hold_valid && !hold_guard;
+  assign hold_drain = hold_write && !(|(hold_macro & ring_read_en));
 
   asrc_clock_gate u_hold_gate (
     .clk         (clk),
@@ -121,8 +133,52 @@ module asrc_in (
 
   always_ff @(posedge clk) begin
     if (hold_load) begin
-      hold_macro <= word_macro;
-      hold_addr  <= word_addr;
+      hold_macro  <= word_macro;
+      hold_addr   <= word_addr;
+      hold_stream <= word_stream;
+      hold_count  <= word_count;
+    end
+  end
+
+  // ring guard
+  // the window unit names the samples that it is still reading. a word that would replace bits
+  // of one of them waits in the holding register until that sample ends. guard_hit is a cycle
+  // old, so it allows for one more word of the stream; the holding register is then held to
+  // the exact limit.
+  logic [1:0][12:0] guard_count;
+  logic [1:0][19:0] word_margin;
+  logic [1:0][19:0] hold_margin;
+  logic [1:0]       hold_hit;
+  logic [19:0]      recheck_margin;
+
+  for (genvar k = 0; k < 2; k++) begin : g_guard
+    assign guard_count[k] = write_count[guard_stream[k]];
+    assign word_margin[k] = guard_low[k] + 20'd3840 - {guard_count[k], 7'b0};
+    assign hold_margin[k] = guard_low[k] + 20'd3968 - {hold_count, 7'b0};
+    assign hold_hit[k]    = guard_valid[k] && (guard_stream[k] == hold_stream) && hold_margin[k][19];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      guard_hit  <= '0;
+      hold_guard <= 1'b0;
+    end else begin
+      guard_hit  <= ({32{guard_valid[0] && word_margin[0][19]}} & (32'd1 << guard_stream[0]))
+                  | ({32{guard_valid[1] && word_margin[1][19]}} & (32'd1 << guard_stream[1]));
+      hold_guard <= hold_load ? word_guarded : |hold_hit;
+    end
+  end
+
+  // window recheck
+  // a job starts only if no word has replaced bits of its window since its check. the count read
+  // here includes a word still waiting in the holding register.
+  assign recheck_margin = guard_low[1] + 20'd4096 - {guard_count[1], 7'b0};
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      recheck_spoil <= 1'b0;
+    end else begin
+      recheck_spoil <= recheck && recheck_margin[19];
     end
   end
 
@@ -171,7 +227,10 @@ module asrc_in (
   logic [3:0] write_macro;
   logic [7:0] write_addr;
 
-  assign write_macro = hold_valid ? hold_macro : (word_try ? word_macro : {4{clear_write}});
+  logic word_write;
+
+  assign word_write  = word_try && !word_guarded;
+  assign write_macro = hold_valid ? (hold_macro & {4{hold_write}}) : (word_write ? word_macro : {4{clear_write}});
   assign write_addr  = hold_valid ? hold_addr : (clear_write ? clear_addr : word_addr);
   assign ring_wdata  = (hold_valid ? hold_data : word_data) & {128{!clear_write}};
 
@@ -187,7 +246,7 @@ module asrc_in (
     logic restart_here;
 
     assign start_tick   = frame_tick[s / 4] && !frame_count[s / 4][0];
-    assign restart_here = restart_valid && (restart_stream == s);
+    assign restart_here = restart[s];
 
     always_ff @(posedge clk) begin
       if (rst_q || !stream_active[s] || restart_here) begin

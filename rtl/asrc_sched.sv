@@ -13,14 +13,15 @@ module asrc_sched (
   input  logic             check_started,
   input  logic [19:0]      check_write_count,
   input  logic [19:0]      check_start_count,
-  output logic             restart_valid,
-  output logic [4:0]       restart_stream,
+  output logic [31:0]      restart,
   output logic             job_valid,
   input  logic             job_ready,
   output logic [4:0]       job_stream,
   output logic [35:0]      job_position,
   output logic [19:0]      job_step,
   output logic             job_silent,
+  input  logic             spoil_valid,
+  input  logic [4:0]       spoil_stream,
   input  logic             fir_idle,
   input  logic             back_idle,
   output logic             stopped,
@@ -289,10 +290,14 @@ module asrc_sched (
 
   // in_order marks a stream that still has an entry in the order, which can outlive its queued
   // job when the stream is disabled. a new job for it then reuses that entry.
+  // a job whose window was overwritten before the FIR started on it ends the same way as a job
+  // that fails its window check
   for (genvar s = 0; s < 32; s++) begin : g_stream
     logic commit_here;
+    logic spoil_here;
 
     assign commit_here = commit && (decide_stream == s);
+    assign spoil_here  = spoil_valid && (spoil_stream == s);
 
     always_ff @(posedge clk) begin
       if (flush) begin
@@ -305,7 +310,7 @@ module asrc_sched (
     end
 
     always_ff @(posedge clk) begin
-      if (rst_q || !active_next[s]) begin
+      if (rst_q || !active_next[s] || spoil_here) begin
         filling[s] <= 1'b1;
       end else if (commit_here) begin
         filling[s] <= decide_xrun || (filling[s] && !decide_filled);
@@ -322,21 +327,13 @@ module asrc_sched (
       if (rst_q) begin
         late_event[s] <= 1'b0;
         xrun_event[s] <= 1'b0;
+        restart[s]    <= 1'b0;
       end else begin
         late_event[s] <= commit_late && (decide_stream == s);
-        xrun_event[s] <= commit_here && decide_xrun;
+        xrun_event[s] <= (commit_here && decide_xrun) || spoil_here;
+        restart[s]    <= (commit_here && decide_xrun) || spoil_here;
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      restart_valid <= 1'b0;
-    end else begin
-      restart_valid <= commit && decide_xrun;
-    end
-
-    restart_stream <= decide_stream;
   end
 
   // job offer

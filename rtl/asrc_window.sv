@@ -14,6 +14,13 @@ module asrc_window (
   output logic [3:0]        ring_read_en,
   output logic [7:0]        ring_read_addr,
   input  logic [3:0][127:0] ring_rdata,
+  output logic [1:0]        guard_valid,
+  output logic [1:0][4:0]   guard_stream,
+  output logic [1:0][19:0]  guard_low,
+  output logic              recheck,
+  input  logic              recheck_spoil,
+  output logic              spoil_valid,
+  output logic [4:0]        spoil_stream,
   output logic              coef_read_en,
   output logic [7:0]        coef_addr_even,
   output logic [7:0]        coef_addr_odd,
@@ -130,6 +137,7 @@ module asrc_window (
   logic [4:0]  next_stream;
   logic        next_silent;
   logic [2:0]  next_index;
+  logic [19:0] next_low;
   logic [35:0] sample_position;
 
   assign sample_position = more_samples ? position : job_position;
@@ -139,6 +147,8 @@ module asrc_window (
       step <= job_step;
       stream <= job_stream;
       silent <= job_silent;
+    end else if (recheck_spoil) begin
+      silent <= 1'b1;
     end
 
     if (prepare_slot) begin
@@ -154,6 +164,9 @@ module asrc_window (
       next_stream <= more_samples ? stream : job_stream;
       next_silent <= more_samples ? silent : job_silent;
       next_index <= more_samples ? job_index + 3'd1 : 3'd0;
+      next_low <= sample_position[35:16] - 20'd2047;
+    end else if (recheck_spoil) begin
+      next_silent <= 1'b1;
     end
   end
 
@@ -164,6 +177,7 @@ module asrc_window (
   logic [4:0]  current_stream;
   logic        current_silent;
   logic [2:0]  current_index;
+  logic [19:0] current_low;
   logic [4:0]  fetch_word;
   logic [1:0]  chunk;
   logic        fetch_older;
@@ -179,6 +193,7 @@ module asrc_window (
       current_stream <= next_stream;
       current_silent <= next_silent;
       current_index <= next_index;
+      current_low <= next_low;
       chunk <= next_top[6:5];
       fetch_word <= next_top[11:7] - 5'd2;
     end else begin
@@ -188,6 +203,32 @@ module asrc_window (
         fetch_word <= fetch_word - 5'd1;
       end
     end
+  end
+
+  // ring guard and window recheck
+  // the recheck of a new job reads its stream's write count two cycles after the take, and a
+  // spoiled job turns silent before its first sample reaches cycle 63
+  logic recheck_wait;
+
+  assign guard_valid[0] = run && current_valid && !current_silent;
+  assign guard_valid[1] = next_valid && !next_silent;
+  assign guard_stream[0] = current_stream;
+  assign guard_stream[1] = next_stream;
+  assign guard_low[0] = current_low;
+  assign guard_low[1] = next_low;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      recheck_wait <= 1'b0;
+      recheck <= 1'b0;
+      spoil_valid <= 1'b0;
+    end else begin
+      recheck_wait <= take && !job_silent;
+      recheck <= recheck_wait;
+      spoil_valid <= recheck_spoil;
+    end
+
+    spoil_stream <= next_stream;
   end
 
   // ring read arbitration

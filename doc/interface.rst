@@ -102,7 +102,7 @@ Ports
    * - ``irq``
      - out
      - pclk
-     - interrupt, level, active high
+     - interrupt, level, active high (see the register map)
    * - ``scan_en``
      - in
      -
@@ -173,8 +173,14 @@ A word for a stream that is disabled, or that is waiting for its start strobe,
 is accepted and discarded. Once a stream has started, the first word accepted
 after its start strobe holds its bits ``64k`` to ``64k+127``, where ``k`` is the
 group's input frame count at that strobe, and each further word the next 128
-bits. The source must not deliver a stream's bits more than 128 bits ahead of
-that stream's ``fs_in`` strobes.
+bits. After the ``fs_in`` strobe that makes the group's frame count ``k``, a
+started stream's write counter ``W``, the position one past its newest
+delivered bit, must not exceed ``64k + 128``.
+
+Counted from the edge at which the port register samples the start strobe
+(edge 0), a word accepted at edge 2 or later counts as after the start, and a
+word accepted earlier is discarded. A word that waits behind the holding
+register is judged in the cycle in which it leaves the input register.
 
 Stream output
 -------------
@@ -186,9 +192,12 @@ The output FIFO holds four words. While it is full the engine starts no job,
 and jobs wait in the queue. A stream has at most one queued job. If a stream's
 job is still queued when its group's next ``fs_out`` strobe arrives, that job
 is replaced by the new frame's job, the stream's ``LATE`` bit is set and the
-word of the older frame is never produced. An output stall of up to four words
-plus one frame is therefore absorbed without loss, and after a longer stall each
-stream resumes with the newest frame.
+word of the older frame is never produced. A stall is absorbed without loss
+while every queued job starts before its group's next ``fs_out`` strobe. With
+no job queued when the stall begins that is four words plus one frame. Under
+load a stall leaves a backlog that clears only in the frame's spare cycles, so
+a shorter stall can already replace jobs. After a longer stall each stream
+resumes with the newest frame.
 
 Register map
 ------------
@@ -228,7 +237,7 @@ All registers are 32 bits wide. Unlisted bits read 0 and ignore writes.
      - ``TIMEOUT``
      - RW
      - 0x8000
-     - [15:0] strobe time-out in ``clk`` cycles
+     - [15:0] strobe time-out in ``clk`` cycles, must not be 0
    * - 0x014
      - ``IRQ_EN``
      - RW
@@ -298,15 +307,22 @@ All registers are 32 bits wide. Unlisted bits read 0 and ignore writes.
      - FIR samples produced
 
 ``CTRL``, ``STREAM_EN``, ``LAG`` and ``TIMEOUT`` form the configuration. The core
-takes a new copy of the whole configuration within 8 ``clk`` cycles after each
-write to any of them completes. A stream starts when its enable and
+takes a new copy of the whole configuration after each write to any of them,
+between the end of the write's setup phase and 8 ``clk`` cycles after the write
+completes. A stream starts when its enable and
 ``ENGINE_EN`` are both seen set by the core.
+
+``irq`` is high, one ``pclk`` cycle later, while any set bit of ``LATE``,
+``XRUN``, ``OVERLOAD``, ``TRK_ERR[7:0]`` or ``TRK_ERR[8]`` has its ``IRQ_EN``
+bit set.
 
 ``STATUS.CORE_READY`` is 1 when the APB side sees the core out of reset.
 ``STATUS.STOPPED`` is 1 when the core has ``ENGINE_EN`` clear and its FIR and
 back end are idle. ``STATUS.DRAINED`` is 1 when the output FIFO holds no word,
 as given under "Output drain status". ``STATUS.LOCKED`` shows each tracker's
-lock. ``STOPPED``, ``DRAINED`` and ``LOCKED`` are registered once in the core
+lock. In the core a tracker's bit rises when the divisions of the locking
+strobe end, within 450 cycles of that strobe, and falls at a time-out, at a
+strobe that does not lock, or when a range error is found. ``STOPPED``, ``DRAINED`` and ``LOCKED`` are registered once in the core
 and pass through two-stage synchronizers, so they lag the core by one ``clk``
 cycle and up to three ``pclk`` cycles.
 
@@ -314,8 +330,8 @@ cycle and up to three ``pclk`` cycles.
 plus every cycle in which no job is in progress and a queued job is held back
 because the output FIFO has no free place for it. The seven cycles in which an
 idle engine starts a job are not counted. ``PERF_SAMPLES`` adds 8 when a job is
-taken. Both counters lag the engine by one cycle and clear two cycles after the
-core sees ``ENGINE_EN`` set. The figure ``fir_cycles_per_sample`` is
+taken. Both counters lag the engine by one cycle and clear two cycles after
+``ENGINE_EN`` changes from 0 to 1 in the core. The figure ``fir_cycles_per_sample`` is
 ``PERF_CYCLES / PERF_SAMPLES``, read after the last job.
 
 Wait states and errors
@@ -334,11 +350,17 @@ until the core answers.
      - waits for a snapshot from the core; ``PSLVERR`` if the core is in reset
    * - read ``COEF_READ*``
      - waits for a macro read; ``PSLVERR`` unless ``STOPPED`` and ``CORE_READY``
+   * - read ``TRK_IN``, ``TRK_OUT``, ``PERF_*`` or ``COEF_READ*`` while ``clk``
+       is stopped
+     - waits until ``clk`` runs again, or until ``rst_n`` ends it with
+       ``PSLVERR``. A driver makes no such access while ``clk`` is stopped
    * - write ``COEF_DATA0`` to ``COEF_DATA6``, ``COEF_ADDR``
-     - waits while a commit is in flight, then completes
+     - waits while a commit is in flight, then completes. ``PSLVERR`` and no
+       effect when the core reset drops that commit
    * - write ``COEF_DATA7``
-     - ``PSLVERR`` unless ``STOPPED`` and ``CORE_READY``, otherwise waits
-       while a commit is in flight, then commits and increments ``COEF_ADDR``
+     - ``PSLVERR`` and no effect unless ``STOPPED`` and ``CORE_READY``,
+       otherwise waits while a commit is in flight, then commits and
+       increments ``COEF_ADDR``
    * - any access to an unlisted offset
      - ``PSLVERR``, read data 0
    * - write to an RO register
@@ -379,9 +401,16 @@ Outcome where requests meet
      - the input strobe is counted first, so the fraction is 0 and the frame
        count already includes the new frame
    * - new frame for a stream whose job is still queued
-     - the queued job takes the new frame's position, ``LATE`` is set
+     - the queued job takes the new frame's position and keeps its place in
+       the queue, ``LATE`` is set
    * - two trackers finishing in one cycle
      - the lower group is queued first
+   * - configuration taken between an ``fs_out`` strobe and the queueing of
+       its jobs (the tracker's computation and the checks after it)
+     - acts on that frame or only on the next; either is allowed
+   * - strobe while the core takes its configuration after the resets are
+       released
+     - counted with the old or the new configuration; either is allowed
    * - coefficient commit while the engine runs
      - refused with ``PSLVERR``; the core also drops a commit that arrives
        while it is not stopped, and sets ``COMMIT_DROP``
@@ -414,8 +443,10 @@ Resets
 ``m_valid`` are low, every job, queued word and tracker state is lost, and every
 stream's state-valid flag is cleared. APB registers keep their values,
 ``STATUS.CORE_READY`` and ``STATUS.STOPPED`` read 0 and ``STATUS.DRAINED``
-reads 1. When both resets are released, the core takes the configuration once
-and starts as after an enable.
+reads 1. When both resets are released, the core takes the configuration once,
+within 80 ns of the later release, and starts as after an enable. The ring
+keeps its words through ``rst_n``, and the coefficient macros keep their words
+through either reset.
 
 ``presetn`` resets the APB side alone. While it is asserted ``apb_pready`` is
 low, and the core treats the configuration as at its reset values, so the

@@ -147,7 +147,10 @@ Ratio tracking
 
 A tracker runs while ``ENGINE_EN`` and at least one enable of its group are
 set, and is held at its initial state otherwise. It uses the registered strobes
-of its group, delayed equally, and a free-running cycle count ``t``.
+of its group, delayed equally, and a free-running cycle count ``t``. Strobes of
+one kind of a group must be at least 512 cycles apart, because an ``fs_out``
+strobe that arrives while the tracker's divisions run is ignored and the
+averages assume no two strobes of one kind in adjacent cycles.
 
 .. list-table::
    :header-rows: 1
@@ -191,12 +194,15 @@ computes, with ``d = t − t_k``,
 * ``P = (64·k·2^16 + q − LAG·2^16) mod 2^36``, the position of the frame's first
   sample.
 
-``Δ`` must lie between 474,463 and 585,790 (a ratio of 0.895 to 1.105). Outside
+``Δ`` must lie between 474,463 and 585,790 inclusive (a ratio of 0.895 to
+1.105). Outside
 that range the tracker reports ``TRK_ERR`` and unlocks. Because the averaged
 periods of a legal ratio of exactly 0.9 or 1.1 differ from it by far less than
 0.5%, a legal ratio never trips the check. A period counter that reaches
 ``TIMEOUT`` also reports ``TRK_ERR`` and unlocks, once per gap between strobes,
-whether the tracker was locked or not. The counters start at 0 when the tracker
+whether the tracker was locked or not. A period counter reports when it equals
+``TIMEOUT``, so a ``TIMEOUT`` written below a running count acts from the next
+strobe. The counters start at 0 when the tracker
 starts, so a period of exactly ``TIMEOUT`` cycles is still legal. A range error
 is known only when the divisions end, but it acts as an unlock at the strobe. Unlocking clears
 ``n_in``, ``n_out`` and both averages. ``k`` keeps counting.
@@ -284,10 +290,9 @@ halves.
 
 The window of cycle ``c`` is the 33 bits ``x[n + 1 − 32c]`` down to
 ``x[n − 31 − 32c]``. Each term is the coefficient or its negation, formed by
-inverting it and adding one as a carry. The accumulators are 28 bits wide. A
-sum of 2,048 terms overflows them only when every term is +32,768, the negation
-of −32,768, which needs every tap of both phases summed at −32,768. No such
-coefficient set is tested.
+inverting it and adding one as a carry. The accumulators are 28 bits wide.
+A sum of 2,048 terms of at most 32,768 in magnitude lies within ±2^26, so the
+accumulators hold every sum of 16-bit coefficients.
 
 .. list-table::
    :header-rows: 1

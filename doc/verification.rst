@@ -351,11 +351,6 @@ not counted. The planned value is 64.000 and the goal allows at most 64.0.
 Known gaps
 ----------
 
-The FIR accumulators hold 28 bits. A sum of 2,048 terms of exactly +32,768,
-which every coefficient of the phases summed at −32,768 gives, reaches 2^27 and
-overflows them. No run loads such a set, so what the FIR gives then is not
-checked.
-
 The mutant check catches 30 of the 30 mutants drawn over all modules and 18 of
 the 20 in control logic. Two of them are caught by the ``engine_stop`` run:
 stream 25's overload event held high in every cycle, which a ``pclk`` of

@@ -180,9 +180,7 @@ Known weaknesses:
   the machine's 47 GB: route-19 lost the fast ECO 1 router, and route-20 the
   fast grade's release run, to the kernel's memory killer.
 - The exact clip levels of the FIR and half-band are not observable at the
-  ports, and a coefficient set with every tap of two summed phases at −32,768
-  would overflow the 28-bit FIR accumulators; no run loads one
-  (doc/verification.rst).
+  ports (doc/verification.rst).
 - The trunk's M7 is three times the minimum width, not double as planned,
   because the deck bars an even multiple of the width on horizontal M7.
 - Capture mode has no constraints of its own, so its timing is not checked.

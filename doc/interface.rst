@@ -163,9 +163,11 @@ Stream input
 
 A word is accepted at every edge at which ``s_valid`` and ``s_ready`` are high.
 ``s_ready`` is low while the core is in reset and for one cycle whenever the
-input holding register cannot be written to the ring in that cycle. It also
-stays low while the holding register keeps a word that would replace bits that
-the FIR is still reading for the same stream, for at most about 520 cycles. The source
+input holding register cannot be written to the ring in that cycle. A word
+that would replace bits that the FIR is still reading for its stream waits in
+the holding register for at most about 520 cycles, and once a second word is
+accepted behind it, ``s_ready`` stays low until the first has been written. The
+source
 must not change ``s_data`` or ``s_stream`` while ``s_valid`` is high and
 ``s_ready`` low.
 

@@ -272,14 +272,28 @@ Each run is listed in ``design.json`` by its plusargs.
      - R6, Wait states and errors
    * - ``+test=backpressure``
      - random ``m_ready``, delayed words, one group's ratio changed from 1.0
-       to 1.05 in mid-run
-     - Stream input, Stream output
+       to 1.05 in mid-run. Then streams 18 and 19 run alone at ``LAG`` 2,500
+       in frames of 2,000 cycles, 768 to 896 bits behind their ``fs_in``
+       strobes. Stream 19 catches up by six words while its job of frame 82
+       waits behind a full output FIFO, so the job must be silent at the take,
+       with ``XRUN`` and a restart. Stream 18 is checked 35 bits short of an
+       overrun in frame 89, moves one word on before the take, and sends a word
+       40 cycles into the job that would replace bits of all eight samples, so
+       that word waits in the holding register with another word behind it in
+       the input word register. ``LAG`` then returns to 384 before frame 90,
+       and the job of that frame reads the first 96 bits of the waiting word,
+       so it underruns if the word is lost. Stream 18 gives normal words up to
+       frame 96, which carry the back-end state that the guarded job left.
+     - Stream input, Stream output, Jobs and the window check
    * - ``+test=tracker_errors``
      - ``fs_in`` missing for groups 0 and 7 (time-out, unlock, silence,
        relock), and for group 3 at a ratio of 0.9 with the time-out in the
        cycle of an ``fs_out`` strobe, a ratio of 1.2 on group 1, ``irq`` with
-       ``IRQ_EN``
-     - R2, C2, Ratio tracking
+       ``IRQ_EN``. Groups 2, 4, 5 and 6 each get one ``fs_in`` strobe and one
+       ``fs_out`` strobe 0, 1, 2 and 3 cycles later, so their two time-outs
+       are that far apart and fall midway between ``pclk`` edges, and
+       ``TRK_ERR`` must read 0x74 200 cycles later.
+     - R2, C2, Ratio tracking, Crossings
    * - ``+test=overload``
      - one stream at about 0.9 of full scale overloads the remodulator
      - R8, Back end
@@ -351,12 +365,22 @@ not counted. The planned value is 64.000 and the goal allows at most 64.0.
 Known gaps
 ----------
 
+The ring guard protects at most the oldest 128 bits of a window, where the taps
+are 1 to 4. A word written over them while the FIR reads changes a sample by a
+few LSB (−22 to +8 in ``backpressure``) and no bit of that job's word, so the
+run sees a missing guard only in the later words of stream 18, through the
+remodulator's state.
+
 The mutant check catches 30 of the 30 mutants drawn over all modules and 18 of
-the 20 in control logic. Two of them are caught by the ``engine_stop`` run:
-stream 25's overload event held high in every cycle, which a ``pclk`` of
-10.02 ns samples at a moving phase, and the FIR reporting idle while its
-accumulator is busy, which shows as ``STOPPED`` reading 1 and then 0 during an
-engine stop. The two survivors cannot be seen at the ports or registers:
+the 20 in control logic, and one more mutant of each draw is proved equivalent
+and not counted. Two of those drawn over all modules are caught by the
+``engine_stop`` run: stream 25's overload event held high in every cycle, which
+a ``pclk`` of 10.02 ns samples at a moving phase, and the FIR reporting idle
+while its accumulator is busy, which shows as ``STOPPED`` reading 1 and then 0
+during an engine stop. Mutant 110 drops a word that waits in the input word
+register while the holding register is full. It is caught by ``backpressure``,
+where stream 18's job of frame 90 then underruns and its word 89 is wrong. The
+two survivors cannot be seen at the ports or registers:
 
 .. list-table::
    :header-rows: 1

@@ -12,6 +12,7 @@ WORD_BITS = 128
 SAMPLES = 8
 TAPS = 2048
 JOB_CYCLES = 512
+SAMPLE_CYCLES = JOB_CYCLES // SAMPLES
 FIFO_DEPTH = 4
 
 MASK14 = (1 << 14) - 1
@@ -23,6 +24,9 @@ STEP_MAX = (1 << 20) - 1
 STEP_MIN_LEGAL = 474463
 STEP_MAX_LEGAL = 585790
 OVERLOAD_CYCLES = 32
+
+# cycles by which the block's take and sample edges may stand off the model's
+EDGE_SLACK = 16
 
 ID_VALUE = 0x41535243
 LAG_RESET = 1152
@@ -337,6 +341,7 @@ class Job:
     popped: int = -1
     zero_state: bool = True
     coef_version: int = 0
+    spoiled: bool = False
 
 
 class StreamState:
@@ -392,6 +397,7 @@ class Model:
         self.jobs = [[] for _ in range(STREAMS)]
         self.lost = []
         self.hazards = []
+        self.guards = []
         self.reads = []
         self.sent_words = []
         self.end = None
@@ -399,6 +405,8 @@ class Model:
         self.preset_windows = []
         self.preset_start = 0
         self.waiting_words = []
+        self.port_free = 0
+        self.accepted = [[] for _ in range(STREAMS)]
 
     @staticmethod
     def apb_reset_values():
@@ -535,6 +543,7 @@ class Model:
         self.in_back = []
         self.fifo = []
         self.fir_free = self.now
+        self.port_free = 0
         self.config = {"engine": 0, "streams": 0, "lag": LAG_RESET, "timeout": TIMEOUT_RESET}
         if self.pending_commit is not None:
             self.pending_commit = None
@@ -702,18 +711,49 @@ class Model:
             self.at(self.now + self.timing.result, 5, self.result, g, result,
                     self.tracker_epoch[g], self.frame_counter[g])
 
-    def word(self, word):
+    def word(self, word, deferred=False):
         if self.core_in_reset or not self.core_ready:
             self.waiting_words.append(word)
             return
+
+        # words behind a word that the ring guard holds enter one per cycle after it
+        if self.now < self.port_free and not deferred:
+            self.at(self.port_free, 4, self.word, word, True)
+            self.port_free += 1
+            return
+
         cycle, s, data = word
         stream = self.streams[s]
         if not stream.started:
             return
+        # a deferred word enters when the guard lets the word ahead of it go, so never earlier
+        release = self.guard_release(s, stream.write, self.now)
+        early = release if deferred else self.guard_release(s, stream.write, self.now - EDGE_SLACK)
+        late = self.guard_release(s, stream.write, self.now + EDGE_SLACK)
+        if (early is None) != (late is None):
+            self.hazards.append((self.now, f"word of stream {s} meets the ring guard at a sample edge"))
+        if release is not None:
+            self.guards.append((self.now, s, release))
+            self.port_free = max(self.port_free, release)
+
         bits = np.array([1 if (data >> b) & 1 else -1 for b in range(WORD_BITS)], dtype=np.int8)
         base = stream.write & (RING_BITS - 1)
         stream.ring[base:base + WORD_BITS] = bits
         stream.write = (stream.write + WORD_BITS) & MASK20
+        self.accepted[s].append(self.now)
+
+    # end of the samples of the job in the FIR that still need bits that a word written at
+    # `write` replaces, or None when no sample being read needs them
+    def guard_release(self, s, write, time):
+        job = self.fir_job
+        if job is None or job.stream != s or job.silent or time >= job.started + JOB_CYCLES:
+            return None
+        release = None
+        for i in range(max(0, (time - job.started) // SAMPLE_CYCLES), SAMPLES):
+            oldest = (((job.position + i * job.step) >> 16) - (TAPS - 1)) & MASK20
+            if signed(write - RING_BITS + WORD_BITS - 1 - oldest, 20) >= 0:
+                release = job.started + SAMPLE_CYCLES * (i + 1)
+        return release
 
     # window check and job queue
 
@@ -790,15 +830,35 @@ class Model:
             return
         self.queue.pop(0)
         if not head.silent:
-            stream = self.streams[head.stream]
-            oldest = ((head.position >> 16) - (TAPS - 1)) & MASK20
-            if signed(oldest - (stream.write - RING_BITS), 20) < 0:
-                self.hazards.append((self.now, f"ring of stream {head.stream} overwritten"))
+            self.recheck(head)
         head.started = self.now
         head.coef_version = len(self.coef_words) - 1
         self.fir_job = head
         self.fir_free = self.now + JOB_CYCLES
         self.at(self.fir_free, 6, self.fir_done, head, self.reset_epoch)
+
+    # window recheck at the take, on the write count two cycles later
+    def recheck(self, job):
+        s = job.stream
+        stream = self.streams[s]
+        oldest = ((job.position >> 16) - (TAPS - 1)) & MASK20
+
+        def spoiled(write):
+            return signed(oldest - (write - RING_BITS), 20) < 0
+
+        before = sum(self.now - EDGE_SLACK <= t for t in self.accepted[s][-4:])
+        after = sum(1 for time, _, _, action, args in self.heap
+                    if action == self.word and args[0][1] == s and time <= self.now + EDGE_SLACK)
+        outcomes = {spoiled(stream.write + WORD_BITS * n) for n in range(-before, after + 1)}
+        if len(outcomes) > 1:
+            self.hazards.append((self.now, f"word of stream {s} races its recheck"))
+        if spoiled(stream.write):
+            job.silent = True
+            job.ring = None
+            job.spoiled = True
+            self.event("xrun", 1 << s)
+            stream.started = False
+            stream.filling = True
 
     def fir_done(self, job, epoch):
         if epoch != self.reset_epoch:

@@ -179,8 +179,49 @@ def check_remod():
     return report("remodulator range", passed, detail)
 
 
+def take_after(words, late_word=None):
+    model = am.Model(prototype.storage(prototype.design()), [], [])
+    model.config = {"engine": 1, "streams": 1, "lag": 0, "timeout": am.TIMEOUT_RESET}
+    stream = model.streams[0]
+    stream.started, stream.filling, stream.write = True, False, 8192
+
+    # window 35 bits clear of an overrun at the check
+    oldest = 8192 - 3968 + 35
+    result = am.TrackResult(True, (oldest + am.TAPS - 1) << 16, 8 << 16, False)
+    model.now = 100
+    model.check(0, result, model.reset_epoch, 1)
+    model.now = 150
+    for _ in range(words):
+        model.word((150, 0, 0))
+    model.now = 200
+    model.take(model.reset_epoch)
+    if late_word is not None:
+        for cycle in (late_word, late_word + 10):
+            model.now = cycle
+            model.word((cycle, 0, 0))
+    return model
+
+
+def check_recheck():
+    kept = take_after(1)
+    spoiled = take_after(2)
+    held = take_after(1, late_word=230)
+    job = kept.fir_job
+    passed = (not job.silent and not kept.events and kept.streams[0].started
+              and spoiled.fir_job.silent and spoiled.events == [(200, "xrun", 1)]
+              and not spoiled.streams[0].started and spoiled.streams[0].filling
+              and held.guards == [(230, 0, 200 + am.JOB_CYCLES)]
+              and held.streams[0].write == 8192 + 2 * am.WORD_BITS
+              and not kept.hazards and not spoiled.hazards and not held.hazards)
+    release = held.guards[0][2] - 200 if held.guards else None
+    detail = (f"one word since the check keeps the job, two make it silent with XRUN and a restart, "
+              f"a word 30 cycles into the job waits until cycle {release} and the next one behind it")
+    return report("window recheck at the take and ring guard", passed, detail)
+
+
 def main():
-    results = [check_fold(), check_positions(), check_range(), check_halfband(), check_remod()]
+    results = [check_fold(), check_positions(), check_range(), check_halfband(), check_remod(),
+               check_recheck()]
     return 0 if all(results) else 1
 
 

@@ -93,6 +93,8 @@ class Run:
     allowed: tuple = ()
     patterns: dict = field(default_factory=dict)
     clips: tuple = ()
+    spoiled: dict = field(default_factory=dict)
+    guarded: tuple = ()
 
     def strobes(self):
         events = {}
@@ -169,6 +171,41 @@ class Source:
             model.add_word(self.place(g, t, target), s, self.data(s, 64 * (k - 2)))
 
 
+CATCH_LAG = 2500
+CATCH_FRAME = 2000
+CATCH_OFFSET = 1200
+
+
+# words of streams that start at frame 2 of a group, placed by frame count
+class CatchUp:
+
+    def __init__(self, fs_in):
+        self.fs_in = fs_in
+        self.write = {}
+        self.words = []
+        self.bits = {}
+
+    def cycle(self, k, offset):
+        return self.fs_in[k - 1] + offset
+
+    # words in consecutive cycles from `offset` cycles after the strobe of frame k, up to bit `target`
+    def send(self, s, k, offset, target):
+        cycle = self.cycle(k, offset)
+        write = self.write.get(s, 128)
+        assert target <= 64 * k + 128
+        while write + am.WORD_BITS <= target:
+            if s not in self.bits:
+                self.bits[s] = sigma_delta(*tone(s), 64 * len(self.fs_in) + 2 * am.WORD_BITS)
+            data = np.packbits(self.bits[s][write:write + am.WORD_BITS], bitorder="little")
+            self.words.append((cycle, s, int.from_bytes(data.tobytes(), "little")))
+            write += am.WORD_BITS
+            cycle += 1
+        self.write[s] = write
+
+    def keep(self, s, k, offset):
+        self.send(s, k, offset, 64 * k - 768)
+
+
 # latencies that the expected words must not depend on
 TIMING_SETS = (am.NOMINAL, am.EARLY, am.LATE,
                replace(am.LATE, back=am.EARLY.back, pop=1, pop_random=1),
@@ -235,6 +272,15 @@ def verify(run, model):
                     for job in model.jobs[s])
         if early < count:
             raise RuntimeError(f"{run.name}: stream {s} has {early} normal words before W0")
+
+    # jobs turned silent at the take, and words held by the ring guard
+    for s, count in run.spoiled.items():
+        spoiled = sum(job.spoiled for job in model.jobs[s])
+        if spoiled != count:
+            raise RuntimeError(f"{run.name}: stream {s} has {spoiled} jobs spoiled at the take")
+    for s in run.guarded:
+        if not any(stream == s for _, stream, _ in model.guards):
+            raise RuntimeError(f"{run.name}: no word of stream {s} waits for the FIR")
 
     # the FIR clip and the half-band clip must act in both directions
     if run.clips:
@@ -401,9 +447,20 @@ def tracker_errors():
     fs_out[3] = periodic(START + 500 + (last + timeout - START - 500) % 5000, Fraction(5000), stop)
     relock = fs_out[3][fs_out[3].index(last + timeout) + 2]
 
-    streams = [0, 1, 2, 3, 4, 5, 12, 28]
+    # groups 2, 4, 5 and 6 get one fs_in strobe and one fs_out strobe 0 to 3 cycles after it, so
+    # their two time-outs come 0 to 3 cycles apart. the strobe cycle puts the time-outs midway
+    # between pclk edges at the default clocks, where two flips of a toggle that does not wait for
+    # its acknowledge would both fall between two edges.
+    strobe = 4500
+    for offset, g in enumerate((2, 4, 5, 6)):
+        fs_in[g] = [strobe]
+        fs_out[g] = [strobe + offset]
+    expiry = strobe + timeout
+
+    streams = [0, 1, 2, 3, 4, 5, 8, 12, 16, 20, 24, 28]
     clear = fs_out[1][20] + 2500
     control = setup(mask(streams), timeout=timeout, irq=0x08)
+    control += [write(expiry - 300, am.ADDR_TRK_ERR, 0xFF), read(expiry + 200, am.ADDR_TRK_ERR, 0x74)]
     control.append(write(clear, am.ADDR_TRK_ERR, 0x2))
     control += closing(stop)
     real = {s: (fs_in[0][48], 4) for s in range(4)}
@@ -412,8 +469,10 @@ def tracker_errors():
                "out, unlock, give silence and lock again, group 0 after it has filled. Group 3 runs "
                "at a ratio of 0.9 and misses two fs_in strobes after it has filled, and its time-out "
                "falls in the cycle of one of its fs_out strobes. Group 1 runs at a ratio of 1.2 and "
-               "fails the range check at every lock.", fs_in, fs_out, control, stop,
-               sources=tuple(streams), expected={"trk_err": 0x8B}, real=real)
+               "fails the range check at every lock. Groups 2, 4, 5 and 6 see one fs_in strobe and "
+               "one fs_out strobe 0, 1, 2 and 3 cycles later, so their two time-outs come that far "
+               "apart, and TRK_ERR must read 0x74 200 cycles after them.", fs_in, fs_out, control,
+               stop, sources=(0, 1, 2, 3, 4, 5, 12, 28), expected={"trk_err": 0xFF}, real=real)
 
 
 def overload():
@@ -434,7 +493,6 @@ def backpressure():
     fs_out[1] = periodic(START + 3700, SHORT, stop, change=(change + 1, SHORT / Fraction(105, 100)))
     control = setup(mask(range(8)))
     control[0] = (0, am.OP_READY_RANDOM, 0, 0)
-    control += closing(stop)
     delays = {}
     for k in range(2, 60, 2):
         if k % 6 == 0:
@@ -442,10 +500,64 @@ def backpressure():
             delays[(6, k)] = 1700
         if k % 8 == 2:
             delays[(2, k)] = 4200
+
+    # then streams 18 and 19 of group 4 alone, at LAG 2,500 in frames of 2,000 cycles
+    begin = stop + 8000
+    control += [(begin, am.OP_READY_HIGH, 0, 0), write(begin, am.ADDR_STREAM_EN, mask((18, 19))),
+                write(begin + 100, am.ADDR_LAG, CATCH_LAG)]
+    fs_in[4] = periodic(begin + 1000, Fraction(CATCH_FRAME), begin + 1000 + 96 * CATCH_FRAME)
+    fs_out[4] = [t + CATCH_OFFSET for t in fs_in[4]]
+    end = fs_in[4][-1] + CATCH_FRAME
+    source = CatchUp(fs_in[4])
+
+    # both streams trail their fs_in strobes by 768 to 896 bits, which their windows clear by 227
+    # to 291 bits, and fill at frame 73
+    for k in range(4, 90, 2):
+        source.keep(18, k, 1000)
+        if k <= 82:
+            source.keep(19, k, 1004)
+
+    # stream 19 catches up with six words while its job of frame 82 waits behind a full FIFO, and
+    # the take must find its window overwritten
+    control.append((source.cycle(80, 1100), am.OP_READY_LOW, 0, 0))
+    source.send(19, 82, 1700, 64 * 82)
+    control.append((source.cycle(82, 1900), am.OP_READY_HIGH, 0, 0))
+
+    # stream 18 is checked with 35 bits to spare and moves one word on before the take, so the
+    # next word would replace bits of every sample and waits in the holding register, with a
+    # third word behind it in the input word register. the replaced bits meet taps of 1 to 4 and
+    # change no bit of the job's own word, but the back end carries the change into the words
+    # that follow.
+    control.append((source.cycle(87, 1100), am.OP_READY_LOW, 0, 0))
+    source.send(18, 89, 600, 64 * 89 - 576)
+    source.send(18, 89, 1700, 64 * 89 - 448)
+    control.append((source.cycle(89, 1800), am.OP_READY_HIGH, 0, 0))
+    source.send(18, 89, 1840, 64 * 89 - 320)
+    source.send(18, 89, 1900, 64 * 89 - 192)
+
+    # LAG returns to 384 before frame 90. the window of stream 18 moves 2,116 bits on, clear of an
+    # overrun, and its job of frame 90 reads the first 96 bits of the third word, so it underruns
+    # if that word is lost behind the held one.
+    control.append(write(source.cycle(90, 600), am.ADDR_LAG, LAG))
+
+    # stream 18 runs on to frame 96
+    for k in range(91, 96, 2):
+        source.send(18, k, 1000, 64 * k - 192)
+
+    control += closing(end)
     return Run("backpressure", "m_ready is random throughout, some words come up to a frame late, "
-               "and the ratio of group 1 steps from 1.0 to 1.05 after it has filled.",
-               fs_in, fs_out, control, stop, sources=tuple(range(8)), delays=delays,
-               real={s: (change, 4) for s in range(8)})
+               "and the ratio of group 1 steps from 1.0 to 1.05 after it has filled. Then streams 18 "
+               "and 19 run alone at LAG 2,500 about 800 bits behind their fs_in strobes. Stream 19 "
+               "catches up by six words while its job waits behind a full FIFO, so the job is "
+               "silent at the take with XRUN. Stream 18 is checked 35 bits short of an overrun and "
+               "catches up while its job is read, so a word waits in the holding register with "
+               "another behind it. LAG then returns to 384, so the next job of stream 18 reads the "
+               "first 96 bits of the waiting word and would underrun without it.",
+               fs_in, fs_out, control, end, sources=tuple(range(8)), delays=delays,
+               extra_words=tuple(source.words), expected={"xrun": 1 << 19},
+               real={**{s: (change, 4) for s in range(8)}, 18: (source.cycle(90, 0), 7),
+                     19: (0, 7)},
+               spoiled={19: 1}, guarded=(18,))
 
 
 def reset_core():

@@ -166,7 +166,10 @@ A word is accepted at every edge at which ``s_valid`` and ``s_ready`` are high.
 input holding register cannot be written to the ring in that cycle. A word
 that would replace bits that the FIR is still reading for its stream waits in
 the holding register for at most about 520 cycles, and once a second word is
-accepted behind it, ``s_ready`` stays low until the first has been written. The
+accepted behind it, ``s_ready`` stays low until the first has been written.
+While a stream's newest word lies within 128 bits of that limit, every word
+passes through the holding register, and the port takes at most one word every
+two cycles. The
 source
 must not change ``s_data`` or ``s_stream`` while ``s_valid`` is high and
 ``s_ready`` low.

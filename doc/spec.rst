@@ -245,7 +245,9 @@ with ``lo_i = n_i − 2047``, waits in the input holding register until no sampl
 being read needs those bits. The input side decides from counts one cycle old,
 so a new word waits from ``W > lo_i + 3840`` and leaves the holding register as
 soon as the exact limit allows. A word can wait this way for at most the rest
-of the job, about 520 cycles.
+of the job, about 520 cycles. While any stream is that close, every word passes
+through the holding register, which keeps the stream compare off the ring's
+enables, so the port takes at most one word every two cycles.
 
 A silent job runs through the FIR like any other, but its eight FIR samples
 are 0, which is silence (zero history bits would stand for −1 and give negative

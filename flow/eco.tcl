@@ -43,29 +43,75 @@ puts "nets with router markers: [llength $marker_nets] $marker_nets"
 
 # registers far from their leaf buffer
 # on route-7 the pclk reset synchronizers at the south edge hung 73 to 77 um from their leaf buffer,
-# and their clock slew read 74.1 ps at TT against 60 ps, while registers up to 57 um away passed, so
-# a register over 65 um away gets a buffer of the tree list beside it
+# and their clock slew read 74.1 ps at TT against 60 ps. on route-21 the tree had put
+# u_in.hold_data[3] on a leaf 77 um away while another leaf of the same gated clock lay 38 um from it,
+# and the buffer then added beside it made the register 44 ps late (skew 85.8 ps, hold -5.8 ps), and
+# a spare flop 49 um from its leaf read 60.1 ps of slew. a register over 45 um from its leaf buffer
+# therefore moves to the nearest leaf buffer of the same tree (below the same clock gate or root)
+# when one lies within 45 um, and otherwise gets a buffer of the tree list beside it
+set far_distance [expr {45 * [$block getDbUnitsPerMicron]}]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc tree_root {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? [$net getName] : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc register_clock_pin {iterm} {
+  set inst [$iterm getInst]
+  expr {[$iterm isInputSignal] && [$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]}
+}
+
+set leaves [dict create]
 set far_sinks [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq ""} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} continue
   lassign [$driver getLocation] driver_x driver_y
+  set registers 0
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [$inst findITerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > 65 * [$block getDbUnitsPerMicron]} {
+    if {![register_clock_pin $iterm]} continue
+    incr registers
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance} {
       dict lappend far_sinks [$net getName] $iterm
     }
   }
+  if {$registers} {
+    dict lappend leaves [tree_root $net] $net
+  }
 }
-puts "nets with registers over 65 um from their clock driver: [dict size $far_sinks]"
+puts "nets with registers over 45 um from their clock driver: [dict size $far_sinks]"
+
+# nearest leaf of the same tree, or nothing
+proc nearest_leaf {iterm net_name} {
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance $::far_distance
+  foreach leaf [dict get $::leaves [tree_root [$::block findNet $net_name]]] {
+    lassign [[net_driver $leaf] getLocation] leaf_x leaf_y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$distance <= $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  return $best
+}
 
 # one repair round on the routed wires, only where something fails or hold is within its margin
 # sign-off read port hold paths up to 10 ps worse than this view on route-1, so port paths keep 15 ps
@@ -79,25 +125,38 @@ if {$setup < 0 || $hold < $port_hold_margin * 1e-12 || $electrical > 0 || [lleng
   global_route -start_incremental
   set index 0
   dict for {net_name iterms} $far_sinks {
+    set lonely {}
+    foreach iterm $iterms {
+      set leaf [nearest_leaf $iterm $net_name]
+      if {$leaf eq ""} {
+        lappend lonely $iterm
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $leaf
+      puts "[[$iterm getInst] getName] moved from $net_name to [$leaf getName]"
+    }
+    if {![llength $lonely]} continue
+
     set sum_x 0.0
     set sum_y 0.0
-    foreach iterm $iterms {
+    foreach iterm $lonely {
       lassign [[$iterm getInst] getLocation] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] clk_far_$index]
-    $buffer setLocation [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]
+    $buffer setLocation [expr {round($sum_x / [llength $lonely])}] [expr {round($sum_y / [llength $lonely])}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [$block findNet $net_name]
     set output [odb::dbNet_create $block clk_far_${index}_net]
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
-    foreach iterm $iterms {
+    foreach iterm $lonely {
       $iterm disconnect
       $iterm connect $output
     }
-    puts "clk_far_$index on $net_name drives [llength $iterms] registers"
+    puts "clk_far_$index on $net_name drives [llength $lonely] registers"
     incr index
   }
   repair_design -slew_margin 10 -cap_margin 10

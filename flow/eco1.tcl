@@ -100,11 +100,47 @@ set reset [inst_named u_host.u_apb.rst_q]
 set pready [inst_named u_host.u_apb.pready_q]
 set core_seen [inst_named u_host.u_apb.core_seen_q]
 
-# a read of STATUS: the select is the net that meets both STOPPED and CORE_READY at an AND, and the
-# transfer is active when psel meets pready low at an AND
-set select [lsort -unique [lmap net [and_partners [pin_net $stopped QN]] {
-  expr {[lsearch -exact [and_partners [true_output $core_seen]] $net] >= 0 ? $net : [continue]}
-}]]
+# nets that a net reaches through combinational cells, within a few levels
+proc reaches {net target depth} {
+  set front [list $net]
+  for {set level 0} {$level < $depth && [llength $front]} {incr level} {
+    set next {}
+    foreach item $front {
+      if {$item eq $target} {
+        return 1
+      }
+      foreach iterm [$item getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isSequential]} continue
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front [lsort -unique $next]
+  }
+  return [expr {[lsearch -exact $front $target] >= 0}]
+}
+
+# a read of STATUS: the select is the net that meets CORE_READY at an AND whose output leads to
+# STATUS[0] in apb_prdata[0]_reg, and the transfer is active when psel meets pready low at an AND.
+# route-21's synthesis merged STOPPED's AND with the select into larger gates, so STOPPED no longer
+# names it
+set prdata_0_next [pin_net [inst_named {apb_prdata\[0\]_reg}] D]
+set select {}
+foreach iterm [[true_output $core_seen] getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match AND2* [[$inst getMaster] getName]]} continue
+  if {![reaches [pin_net $inst Y] $prdata_0_next 8]} continue
+  foreach pin {A B} {
+    if {[pin_net $inst $pin] ne [true_output $core_seen]} {
+      lappend select [pin_net $inst $pin]
+    }
+  }
+}
+set select [lsort -unique $select]
 if {[llength $select] != 1} {
   error "[llength $select] nets decode STATUS"
 }

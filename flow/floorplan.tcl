@@ -94,7 +94,9 @@ if {$core_w > 1.3 * $core_h} {
 if {$core_w < $core_h} {
   set core_w [expr {0.432 * ceil($core_h / 0.432)}]
 }
-set core_w [expr {0.432 * ceil(max($core_w, $core_area / $core_h) / 0.432)}]
+# the width grows only when the snapped core would hold more than 52.5%, so that a netlist a little
+# larger than the one that set the outline keeps it, and with it the die-area goal
+set core_w [expr {0.432 * ceil(max($core_w, ($cell_area + $macro_area) / ($utilization + 0.005) / $core_h) / 0.432)}]
 set aspect [expr {$core_w / $core_h}]
 if {$aspect < 1.0 || $aspect > 1.3} {
   error "core $core_w x $core_h um has aspect $aspect, outside 1.0 to 1.3"

@@ -86,6 +86,7 @@ module asrc_in (
   logic         hold_clk;
   logic         hold_write;
   logic [31:0]  guard_hit;
+  logic         guard_active;
 
   // word lookup
   logic        word_started;
@@ -110,7 +111,7 @@ module asrc_in (
   assign word_addr    = {word_stream, word_count[4:2]};
   assign word_try     = word_valid && word_started && !hold_valid;
   assign word_guarded = |(word_select & guard_hit);
-  assign word_blocked = |(word_macro & ring_read_en) || word_guarded;
+  assign word_blocked = |(word_macro & ring_read_en) || guard_active;
   assign word_leave   = word_valid && !hold_valid;
 
   // holding register
@@ -144,7 +145,8 @@ module asrc_in (
   // the window unit names the samples that it is still reading. a word that would replace bits
   // of one of them waits in the holding register until that sample ends. guard_hit is a cycle
   // old, so it allows for one more word of the stream; the holding register is then held to
-  // the exact limit.
+  // the exact limit. while any stream is guarded every word passes through the holding register,
+  // which keeps the stream compare off the ring's enables.
   logic [1:0][12:0] guard_count;
   logic [1:0][19:0] word_margin;
   logic [1:0][19:0] hold_margin;
@@ -160,12 +162,14 @@ module asrc_in (
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      guard_hit  <= '0;
-      hold_guard <= 1'b0;
+      guard_hit    <= '0;
+      guard_active <= 1'b0;
+      hold_guard   <= 1'b0;
     end else begin
-      guard_hit  <= ({32{guard_valid[0] && word_margin[0][19]}} & (32'd1 << guard_stream[0]))
-                  | ({32{guard_valid[1] && word_margin[1][19]}} & (32'd1 << guard_stream[1]));
-      hold_guard <= hold_load ? word_guarded : |hold_hit;
+      guard_hit    <= ({32{guard_valid[0] && word_margin[0][19]}} & (32'd1 << guard_stream[0]))
+                    | ({32{guard_valid[1] && word_margin[1][19]}} & (32'd1 << guard_stream[1]));
+      guard_active <= (guard_valid[0] && word_margin[0][19]) || (guard_valid[1] && word_margin[1][19]);
+      hold_guard   <= hold_load ? word_guarded : |hold_hit;
     end
   end
 
@@ -229,7 +233,7 @@ module asrc_in (
 
   logic word_write;
 
-  assign word_write  = word_try && !word_guarded;
+  assign word_write  = word_try && !guard_active;
   assign write_macro = hold_valid ? (hold_macro & {4{hold_write}}) : (word_write ? word_macro : {4{clear_write}});
   assign write_addr  = hold_valid ? hold_addr : (clear_write ? clear_addr : word_addr);
   assign ring_wdata  = (hold_valid ? hold_data : word_data) & {128{!clear_write}};

@@ -110,8 +110,8 @@ reason = "outside pins, each released through two-flop reset synchronizers of as
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_host.u_cfg.u_update_sync.d", "u_host.u_read.request_toggle", "u_host.u_read.ack_toggle", "u_host.u_coef.request_toggle", "u_host.u_coef.ack_toggle", "u_host.u_event.event_toggle", "u_host.u_event.status_level"]
-reason = "handshake and event toggles and the registered status levels, each into a two-flop asrc_sync of the receiving clock"
+from = ["u_host.u_cfg.u_update_sync.d", "u_host.u_read.request_toggle", "u_host.u_read.ack_toggle", "u_host.u_coef.request_toggle", "u_host.u_coef.ack_toggle", "u_host.u_event.event_toggle", "u_host.u_event.event_seen", "u_host.u_event.status_level"]
+reason = "handshake and event toggles, the event toggles' acknowledge and the registered status levels, each into a two-flop asrc_sync of the receiving clock"
 
 [[crossing]]
 scheme = "qualified"

@@ -582,7 +582,11 @@ The outline is a rectangle between 1:1 and 1.3:1 whose cells and macros fill
 (4 × 2,793 + 4 × 1,404 + 2 × 1,556) and the synthesized cells 8,705 um², so the
 core is 247.54 by 222.48 um (aspect 1.11) and the die 251.86 by 226.80 um. The
 width is set by the ring column, a 13 um gap and the north row of coefficient
-macros, and the height follows from the utilization. Data flows west to east.
+macros, and the height follows from the utilization. The sizes snap to the
+site and row grid, and the width grows only when the snapped core would be
+filled past 52.5%, so the 8,864 um² of the netlist with the window recheck and
+the acknowledged event crossing keep this outline at 52.2%. Data flows west to
+east.
 
 .. list-table::
    :header-rows: 1

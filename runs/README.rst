@@ -305,6 +305,17 @@ standard-cell area, macros aside (the macros add 19,902 um²).
      - 0 router, deck passed
      - 75,892 placed
      - 10,272
+   * - route-21
+     - release 1.6 both grades (window recheck, ring guard, acknowledged
+       events), make views at 24e2677 and make signoff at 12d9d64; sign-off
+       FAIL (crossings, hold, clock slew, die area), ECO 1 stopped
+     - +32.1 base, +8.2 fast (sign-off)
+     - 0
+     - −5.8 ps (sign-off)
+     - 0
+     - 0 router, deck passed
+     - 71,826 synthesized
+     - 10,504
 
 The records of these runs are in ``synthesis.rst``, ``placement.rst`` and
 ``clock_tree.rst``, ``route.rst``, ``power_grid.rst`` and ``signoff.rst``. Every clock tree

@@ -75,22 +75,6 @@ proc true_output {flop} {
   error "no true output of [$flop getName]"
 }
 
-# the other input of a two-input AND on a net
-proc and_partners {net} {
-  set partners {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match AND2* [[$inst getMaster] getName]]} continue
-    foreach pin {A B} {
-      set other [pin_net $inst $pin]
-      if {$other ne $net} {
-        lappend partners $other
-      }
-    }
-  }
-  return $partners
-}
-
 set queued_0 [inst_named {u_out.queued\[0\]}]
 set queued_1 [inst_named {u_out.queued\[1\]}]
 set valid [inst_named u_out.m_valid_q]
@@ -100,50 +84,9 @@ set reset [inst_named u_host.u_apb.rst_q]
 set pready [inst_named u_host.u_apb.pready_q]
 set core_seen [inst_named u_host.u_apb.core_seen_q]
 
-# nets that a net reaches through combinational cells, within a few levels
-proc reaches {net target depth} {
-  set front [list $net]
-  for {set level 0} {$level < $depth && [llength $front]} {incr level} {
-    set next {}
-    foreach item $front {
-      if {$item eq $target} {
-        return 1
-      }
-      foreach iterm [$item getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [[$inst getMaster] isSequential]} continue
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-          }
-        }
-      }
-    }
-    set front [lsort -unique $next]
-  }
-  return [expr {[lsearch -exact $front $target] >= 0}]
-}
-
-# a read of STATUS: the select is the net that meets CORE_READY at an AND whose output leads to
-# STATUS[0] in apb_prdata[0]_reg, and the transfer is active when psel meets pready low at an AND.
-# route-21's synthesis merged STOPPED's AND with the select into larger gates, so STOPPED no longer
-# names it
-set prdata_0_next [pin_net [inst_named {apb_prdata\[0\]_reg}] D]
-set select {}
-foreach iterm [[true_output $core_seen] getITerms] {
-  set inst [$iterm getInst]
-  if {![$iterm isInputSignal] || ![string match AND2* [[$inst getMaster] getName]]} continue
-  if {![reaches [pin_net $inst Y] $prdata_0_next 8]} continue
-  foreach pin {A B} {
-    if {[pin_net $inst $pin] ne [true_output $core_seen]} {
-      lappend select [pin_net $inst $pin]
-    }
-  }
-}
-set select [lsort -unique $select]
-if {[llength $select] != 1} {
-  error "[llength $select] nets decode STATUS"
-}
+# a STATUS read is active when psel meets pready low at an AND; its select is decoded from the
+# address pins with spare gates further down, because each synthesis folds the address decode into
+# different gates and route-21's and route-22's netlists held no single net for it
 set psel [port_net apb_psel]
 set active {}
 foreach iterm [[pin_net $pready QN] getITerms] {
@@ -156,7 +99,7 @@ foreach iterm [[pin_net $pready QN] getITerms] {
 if {[llength $active] != 1} {
   error "[llength $active] nets give an active transfer"
 }
-puts "STATUS select [$select getName], active transfer [$active getName]"
+puts "active transfer [$active getName]"
 
 # spares
 # the nearest unused spare of a kind to the logic that it joins; a flop also by its clock
@@ -240,6 +183,21 @@ set drained_sync_n [gate $sync_flop [list D $meta] eco1_status_drained_n]
 # STATUS[3] read: prdata[3] loads DRAINED when a STATUS read completes outside reset, and keeps the
 # old next state otherwise, in which STATUS reads bit 3 as 0
 set read [list $prdata]
+
+# select: apb_paddr[11:2] = 6, that is bits 11 to 5 and 2 low and bits 4 and 3 high
+proc address {bit} {
+  return [port_net "apb_paddr\[$bit\]"]
+}
+set low_11_10 [gate [take_spare nor $read] [list A [address 11] B [address 10]] eco1_status_low_11_10]
+set low_9_8 [gate [take_spare nor $read] [list A [address 9] B [address 8]] eco1_status_low_9_8]
+set low_7_6 [gate [take_spare nor $read] [list A [address 7] B [address 6]] eco1_status_low_7_6]
+set low_5_2 [gate [take_spare nor $read] [list A [address 5] B [address 2]] eco1_status_low_5_2]
+set high_n [gate [take_spare nand $read] [list A $low_11_10 B $low_9_8] eco1_status_high_n]
+set middle_n [gate [take_spare nand $read] [list A $low_7_6 B $low_5_2] eco1_status_middle_n]
+set lane_n [gate [take_spare nand $read] [list A [address 4] B [address 3]] eco1_status_lane_n]
+set zeros [gate [take_spare nor $read] [list A $high_n B $middle_n] eco1_status_zeros]
+set zeros_n [gate [take_spare inv $read] [list A $zeros] eco1_status_zeros_n]
+set select [gate [take_spare nor $read] [list A $zeros_n B $lane_n] eco1_status_select]
 set status_read_n [gate [take_spare nand $read] [list A $active B $select] eco1_status_read_n]
 set status_read [gate [take_spare nor $read] [list A $status_read_n B [port_net apb_pwrite]] eco1_status_read]
 set drained_ok [gate [take_spare nor $read] [list A [true_output $reset] B $drained_sync_n] eco1_drained_ok]

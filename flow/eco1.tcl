@@ -185,16 +185,27 @@ set drained_sync_n [gate $sync_flop [list D $meta] eco1_status_drained_n]
 set read [list $prdata]
 
 # select: apb_paddr[11:2] = 6, that is bits 11 to 5 and 2 low and bits 4 and 3 high
-# an address pin is taken after its input buffer, or after the hold buffer that the flow put in its
-# place (apb_paddr[2], [3] and [5] on route-22), because sign-off bars logic on a port's own net
+# an address pin is taken after its input buffer, past the hold buffer that the flow may put ahead of
+# it: on route-22 apb_paddr[2], [3] and [5] met a hold buffer first, and the decode's loads on those
+# weak HB4 outputs read up to 470 ps of slew at SS against 320 ps
 proc address {bit} {
   set net [[$::block findBTerm "apb_paddr\[$bit\]"] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      return [pin_net [$iterm getInst] Y]
+  for {set level 0} {$level < 4} {incr level} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        return [pin_net [$iterm getInst] Y]
+      }
+      if {[string match HB* $master]} {
+        set next [pin_net [$iterm getInst] Y]
+      }
     }
+    if {$next eq ""} break
+    set net $next
   }
-  error "no input or hold buffer on apb_paddr\[$bit\]"
+  error "no input buffer on apb_paddr\[$bit\]"
 }
 set low_11_10 [gate [take_spare nor $read] [list A [address 11] B [address 10]] eco1_status_low_11_10]
 set low_9_8 [gate [take_spare nor $read] [list A [address 9] B [address 8]] eco1_status_low_9_8]

@@ -27,43 +27,41 @@ own figures; the chip's constraints take the core period of the grade that it
 places. Both carry ECO 1 (``STATUS.DRAINED``), with views of their own
 (``build/eco1/handoff/`` and ``build/fast/eco1/handoff/``).
 
-The sections below give route-16's figures of release 1.3. Release 1.5's run
-route-20 (commit 0827f07) measured the same layout figures on both grades'
-final databases: die, core inset, abstract obstructions, pins, straps and
-scan chains as below in both grades, and the clock trunk of 198.4 um whose
-end buffer the clock leaves 111.9 ps (base) and 112.0 ps (fast) after the pin
-at SS. Its sign-off figures for the chip, from ``runs/route-20_integration.txt``:
+The sections below give route-16's figures of release 1.3. Release 1.6's run
+route-22 (built by commit 3fc6946) has the same outline, pins and grid. Its
+sign-off figures for the chip, from the sign-off reports of ``asrc`` and
+``asrc_fast``:
 
-.. list-table:: Release 1.5, run route-20
+.. list-table:: Release 1.6, run route-22
    :header-rows: 1
 
    * - figure
      - base grade (1.0 GHz)
      - fast grade (1.1 GHz)
    * - mean ``clk`` arrival at the port registers, SS, TT, FF
-     - 245.3, 201.0, 178.6 ps
-     - 245.4, 201.1, 178.7 ps
+     - 244.4, 200.1, 177.6 ps
+     - 243.6, 199.4, 176.9 ps
    * - mean ``pclk`` arrival at the port registers, SS, TT, FF
-     - 225.1, 164.0, 133.0 ps
-     - 224.2, 163.3, 132.6 ps
+     - 224.2, 163.9, 132.9 ps
+     - 223.0, 163.2, 132.5 ps
    * - ``clk`` port registers' spread around the mean, SS (limit)
-     - 29.9 ps (50 ps)
-     - 32.0 ps (45.45 ps)
+     - 17.7 ps (50 ps)
+     - 17.1 ps (45.45 ps)
    * - ``clk`` insertion and skew at SS (own clock script)
-     - 301.7 ps, 66.7 ps
-     - 302.6 ps, 67.4 ps
+     - 297.7 ps, 70.6 ps
+     - 295.7 ps, 56.7 ps
    * - worst setup slack, ``func`` at SS
-     - +66.3 ps, internal
-     - +35.3 ps, internal
+     - +24.0 ps, internal
+     - +23.2 ps, from the ``m_ready`` pin
    * - worst hold slack beyond 8 ps, FF
-     - +8.3 ps, internal (state macro write data)
-     - +5.9 ps, internal (coefficient macro write data)
+     - +3.0 ps, from the ``s_data[8]`` pin
+     - +7.6 ps, internal
    * - static drop, VDD and VSS
-     - 1.92%, 1.86%
-     - 2.08%, 1.99%
+     - 1.97%, 2.06%
+     - 2.11%, 2.25%
    * - power on the workload run at TT, of it macros, clock, leakage
-     - 87.38, 64.68, 8.55, 1.48 mW
-     - 92.15, 67.39, 9.35, 1.48 mW
+     - 87.96, 64.66, 8.88, 1.45 mW
+     - 92.78, 67.36, 9.70, 1.45 mW
 
 The sign-off command holds the port registers to 5% of the period around the
 mean arrival, 50 ps in the base grade and 45.45 ps in the fast grade.

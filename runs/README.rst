@@ -316,6 +316,26 @@ standard-cell area, macros aside (the macros add 19,902 um²).
      - 0 router, deck passed
      - 71,826 synthesized
      - 10,504
+   * - route-22
+     - release 1.6 base (1.0 GHz), make signoff at a07a6fd from an empty
+       build, ECO 1 at 3fc6946
+     - +24.0 (sign-off)
+     - 0
+     - +3.0 ps (sign-off)
+     - 0
+     - 0 router, deck passed
+     - 77,139 placed
+     - 10,499
+   * - route-22-fast
+     - release 1.6 fast grade (1.1 GHz), built again from an empty
+       build/fast, ECO 1 at 3fc6946
+     - +23.2 (sign-off)
+     - 0
+     - +7.6 ps (sign-off)
+     - 0
+     - 0 router, deck passed
+     - 77,227 placed
+     - 10,509
 
 The records of these runs are in ``synthesis.rst``, ``placement.rst`` and
 ``clock_tree.rst``, ``route.rst``, ``power_grid.rst`` and ``signoff.rst``. Every clock tree

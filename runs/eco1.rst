@@ -216,3 +216,49 @@ the same spares as the base grade's but for the crossing net's buffers.
 configurations (at e140b41, route-20's ECO builds).
 Report excerpts: ``route-20-eco1_reports.txt`` and
 ``route-20-fast-eco1_reports.txt``.
+
+Release 1.6: ECO 1 on both grades (route-22)
+--------------------------------------------
+
+On route-22 the same patches and ``flow/eco1.tcl`` (at 3fc6946) were applied
+to each grade's new final database. The script no longer looks for the STATUS
+read select among the base's gates, because each synthesis folds the address
+decode differently (route-21 and route-22 each defeated the earlier search):
+it forms ``apb_paddr[11:2] = 6`` from the address pins with six NOR2, three
+NAND2 and one INV of the spare kits, each pin taken after its input buffer and
+past the hold buffer that the flow puts ahead of some of them. On the base
+grade it took 24 spares: the three flops ``spare_44_flop_1``,
+``spare_26_flop_1`` and ``spare_23_flop_1``, the drain flag's
+``spare_44_nand_1`` and ``spare_44_nor_1``, the decode and read gates around
+``apb_prdata[3]_reg`` in clusters 23, 26, 27, 48 and 49, and three spare
+buffers on the slew loop's three rounds. No delay cell was needed (21.5 ps of
+hold at ``spare_23_flop_1/D`` on the estimate). 57 nets were routed again, and
+the base grade's ECO took 11 minutes from its script's start to its views.
+
+.. code-block:: text
+
+   SIGNOFF PASS asrc_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  frozen       9 of 9 items passed, 127 s
+
+Every register and macro slack of the base grade lies within 0.4 ps of the
+base's (setup +24.0 ps, hold at FF +2.6 against +3.0 ps). The output setup
+slack of ``m_valid`` fell from 210.4 to 196.1 ps at SS (14.2 ps), outside the
+3 ps of ECO 1's target, as on route-20. The own scripts on the base ECO's
+database passed: clock insertion and skew (298.4 ps, 70.6 ps), scan shift
+through all 16 chains, both four-state reset runs, the SLVT share (10.81%),
+the tie and macro input slews and the spare cells (24 in use).
+
+The fast grade's ECO took the same 24 spares and routed 57 nets again.
+
+.. code-block:: text
+
+   SIGNOFF PASS asrc_fast_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  frozen       9 of 9 items passed, 122 s
+
+Its register and macro slacks lie within 0.3 ps of the fast grade's (setup
++23.4 against +23.2 ps, hold at FF +7.6 ps on both), and the output setup
+slack of ``m_valid`` fell from 156.8 to 141.6 ps (15.1 ps), outside the 3 ps
+target, as in the base grade. Its first sign-off was killed by the kernel for
+memory beside two other sign-offs and their own scripts, and the second, alone,
+gave the verdict above.
+

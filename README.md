@@ -11,144 +11,136 @@ APB on an asynchronous 100 MHz clock.
 
 ![routed layout, fast grade](runs/asrc_fast_route.png)
 
-The picture shows the final layout of release 1.5's fast grade (run route-20):
+The picture shows the final layout of release 1.6's fast grade (run route-22):
 the SRAM macros (blue) with the ring column on the west edge, the coefficient
 pairs along the north edge and the state macros on the east edge, the standard
 cells (green), the clock tree (orange), the trunk from the southwest clock pin
 (red) and the 66 spare-cell clusters (small blue squares). runs/asrc_route.png
 shows the base grade of the same run, which has the same outline, pins, macros
-and grid, and runs/asrc_eco1.png the base grade with ECO 1 (route-20).
+and grid, and runs/asrc_eco1.png the base grade with ECO 1 (route-22).
 
-## Release 1.5: two grades, each with ECO 1
+## Release 1.6: two repairs, both grades, each with ECO 1
 
-Release 1.5 is the block in two grades built from the same RTL, scripts,
-floorplan and power grid: the base grade with the core clock at 1.0 GHz and
-the fast grade at 1.1 GHz (909 ps), with the same outline, pins and pin order,
-so that either drops into the same place on the chip. Make's `GRADE` sets the
-core period (`ASRC_CLK_PERIOD`), which both SDCs read for the clock and for
-every bound that follows it; each sign-off configuration sets the same
-variable in its modes. Over release 1.4 the flow builds its fanout trees by
-timing (the least-slack loads of each wide net lifted onto the net's driver)
-and repairs setup from the clock tree on. ECO 1 (`STATUS.DRAINED`) is applied
-to each grade's final database by the same `flow/eco1.tcl` and patches.
+Release 1.6 is release 1.5 with two faults of the RTL mended. A source that
+lags its strobes and then catches up could overwrite a queued job's window
+after its check, and the job then gave a normal word built from other bits:
+the FIR now checks a normal job's window again when it takes it (a spoiled job
+is silent, sets `XRUN` and restarts its stream), and a word that would replace
+bits of a sample still being read waits in the input holding register. Two
+tracker error events of one group a few cycles apart flipped their event toggle
+twice and cancelled in the crossing, so `TRK_ERR` never rose: every status
+event bit now toggles only after the APB side's copy has come back, and holds
+later events until then. The repairs are in commits 24e2677 and a07a6fd, with
+their cases in the `backpressure` and `tracker_errors` runs (12d9d64), which
+fail on release 1.5's RTL and pass on release 1.6's. They add about 1,400 cells
+to the netlist, far more than the spare cells could give, so both grades were
+laid out again and ECO 1 (`STATUS.DRAINED`) applied to each new final database
+by `flow/eco1.tcl` and its patches, as before. No ECO script or patch of
+release 1.5 became unneeded.
 
-Its record is run route-20: one `make signoff` in a fresh clone with an empty
-build folder at commit 0827f07, which built both grades side by side in
-1 hour 49 minutes to their views, ECO 1 on each in 24 minutes from its script
-to its views, and signed off each grade in 50 minutes and each ECO 1 after
-it. `make signoff` exited non-zero, for two reasons: the RC script fails on
-both grades (the listed RC row), and the fast grade's ECO 1 sign-off stopped
-`power` and `ir` with an error, because its configuration named the workload
-run as the base's bench names it and not as the eco's copy does. Commit
-e140b41 names the run; the sign-off of the same ECO 1 build ran again at that
-commit. The commits after 0827f07 change only that configuration, `make ci`
-and records; `.ci/run` passed on a clean clone at 4fb624e in 11.4 minutes.
+Its record is run route-22 (runs/route.rst). The base grade was built by
+`make signoff` at a07a6fd from an empty build folder and the fast grade by
+`make GRADE=fast views eco1-views` from an empty `build/fast`, after an
+earlier make still at work there had collided with it. ECO 1 then needed three
+changes of `flow/eco1.tcl` (e46101d to 3fc6946), and each configuration was
+signed off by `make GRADE=... signoff-build` and `signoff-eco1`. The commits
+from a07a6fd to 3fc6946 change only `flow/eco1.tcl` and records, and every
+stage's stamp hashes the content of its inputs, so the databases are those
+that 3fc6946 builds. The first layout, route-21, failed sign-off and is
+recorded with its causes.
 
-| grade | configuration | verdict (route-20) |
+| grade | configuration | verdict (route-22) |
 |---|---|---|
 | base, 1.0 GHz | `signoff/asrc.toml` | SIGNOFF PASS asrc: 28 passed |
 | base with ECO 1 | `signoff/asrc_eco1.toml` | SIGNOFF PASS asrc_eco1: 29 passed (frozen: 9 of 9) |
 | fast, 1.1 GHz | `signoff/asrc_fast.toml` | SIGNOFF PASS asrc_fast: 29 passed (frozen: ports, pins, pin order and outline equal to the base's) |
-| fast with ECO 1 | `signoff/asrc_fast_eco1.toml` | SIGNOFF PASS asrc_fast_eco1: 29 passed (frozen: 9 of 9), at e140b41 on the same build; at 0827f07 ERROR on power and ir (the workload name) |
+| fast with ECO 1 | `signoff/asrc_fast_eco1.toml` | SIGNOFF PASS asrc_fast_eco1: 29 passed (frozen: 9 of 9) |
 
-| target | required | base (route-20) | fast (route-20) | source |
+| target | required | base (route-22) | fast (route-22) | source |
 |---|---|---|---|---|
 | core clock | 1.0 GHz (base), 1.1 GHz (fast) at SS, 0.63 V, 100 C, 5% OCV | met | met | sign-off |
-| setup at SS in `func` | base at least +25 ps, fast at least +10 ps | +66.3 ps | +35.3 ps | sign-off |
-| hold at FF beyond 8 ps | base not under +6.6 ps, fast at least 0 | +8.3 ps | +5.9 ps | sign-off |
-| post-CTS slack against sign-off | within 25 ps | **47.5 ps, missed** (18.8 against 66.3) | 18.0 ps (17.3 against 35.3) | RC script |
+| setup at SS in `func` | base at least +25 ps, fast at least +10 ps | **+24.0 ps, 1.0 ps short** | +23.2 ps | sign-off |
+| hold at FF beyond 8 ps | base not under +6.6 ps, fast at least 0 | **+3.0 ps** (an input port path) | +7.6 ps | sign-off |
+| post-CTS slack against sign-off | within 25 ps | 10.2 ps (13.8 against 24.0) | 7.6 ps (24.5 against 32.1) | margins script |
 | APB clock, scan shift | 100 MHz | met; all 16 chains shift | met; all 16 chains shift | sign-off, scan script |
-| port budgets | 450 ps streams in, 500 ps strobes, 400 ps out, 4.5 ns APB | met; port registers within 29.9 ps of the mean clock arrival | met, 32.0 ps | sign-off |
-| clock insertion, skew | 350 ps, 80 ps at SS | 301.7 ps, 66.7 ps | 302.6 ps, 67.4 ps | clock script |
-| clock slew | 60 ps at TT | 52.4 ps | 48.9 ps | sign-off |
-| SLVT share | base at most 17.9%, fast at most 32% | 15.61% | 15.92% | SLVT script |
-| static IR drop per rail | base at most 2.25%, fast at most 2.5% | 1.92% VDD, 1.86% VSS | 2.08% VDD, 1.99% VSS | sign-off |
-| cell area | base within 2% of route-18's 10,261 um²; fast reported | 10,272 um² (+0.10%) | 10,272 um² | sign-off |
-| power at TT | reported | 87.38 mW | 92.15 mW | sign-off |
-| spare flops | every register within 30 um | 21.9 um | 21.9 um | spare script |
-| buffer runs | no run over 6 cells unless the wire needs it | 3 cells at most, pass | 4 cells at most, pass | buffer-run script |
-| stage margins | each stage within its margin | pass | pass | margins script |
-| RC correlation | 90% of nets over 20 um within 10% | 48.2%, **missed** | 48.8%, **missed** | RC script |
-| ECO 1: metal only | no cell added or removed | 0 added, 0 removed, 39 nets routed again | 0 added, 0 removed, 32 nets routed again | sign-off frozen |
-| ECO 1: slacks | within 3 ps of the grade's base | registers and macros within 0.4 ps; output setup of `m_valid` **18.7 ps lower** (154.6 ps left) | registers and macros within 1.1 ps; output setup of `m_valid` **15.9 ps lower** (96.2 ps left) | sign-off |
-| ECO 1: time | from the final database to GDS and views | 19.5 min to GDS, 24.2 to views, after the patched copy's synthesis (3 min) | 19.2 min to GDS, 23.8 to views | logs |
+| port budgets | 450 ps streams in, 500 ps strobes, 400 ps out, 4.5 ns APB | met; port registers within 17.7 ps of the mean clock arrival | met, 17.1 ps | sign-off |
+| clock insertion, skew | 350 ps, 80 ps at SS | 297.7 ps, 70.6 ps | 295.7 ps, 56.7 ps | clock script |
+| clock slew | 60 ps at TT | 50.3 ps | 51.0 ps | sign-off |
+| SLVT share | base at most 17.9%, fast at most 32% | 10.81% | 11.02% | SLVT script |
+| static IR drop per rail | base at most 2.25%, fast at most 2.5% | 1.97% VDD, 2.06% VSS | 2.11% VDD, 2.25% VSS | sign-off |
+| die area | at most 57,125 um² (locked) | 57,121 um², the frozen outline at 52.2% | 57,121 um² | sign-off |
+| cell area | base within 2% of route-18's 10,261 um²; fast reported | **10,499 um² (+2.3%)**, with the repairs' cells | 10,509 um² | sign-off |
+| power at TT | reported | 87.96 mW | 92.78 mW | sign-off |
+| spare flops | every register within 30 um | 21.7 um | 21.7 um | spare script |
+| buffer runs | no run over 6 cells unless the wire needs it | 6 cells at most, pass | 6 cells at most, pass | buffer-run script |
+| stage margins | each stage within its margin | **fail**: global route lost 12.1 ps against 5 ps allowed, and the ECO left 24.0 ps | pass | margins script |
+| RC correlation | 90% of nets over 20 um within 10% | 47.7%, **missed** | 47.8%, **missed** | RC script |
+| ECO 1: metal only | no cell added or removed | 0 added, 0 removed, 57 nets routed again | 0 added, 0 removed, 57 nets routed again | sign-off frozen |
+| ECO 1: slacks | within 3 ps of the grade's base | registers and macros within 0.4 ps (hold at FF 2.6 against 3.0 ps); output setup of `m_valid` **14.2 ps lower** (196.1 ps left) | registers and macros within 0.3 ps; output setup of `m_valid` **15.1 ps lower** (141.6 ps left) | sign-off |
+| ECO 1: time | from the final database to views | 11 min from its script's start to views, after the patched copy's synthesis | about 11 min, the same way | logs |
 | DRC, LVS | no class of error beyond a stock block's | met | met | sign-off |
 | throughput | at most 64 FIR cycles per sample | 64.000 | 64.000 | bench workload |
-| mutants, coverage | 26 of 30, 14 of 20 in control; 90% | passed | passed | sign-off |
+| mutants, coverage | 26 of 30, 14 of 20 in control; 90% | 30 of 30, 18 of 20; 100% of lines and branches | (base RTL) | sign-off |
 
-The records are in runs/route.rst (route-20, with the table against route-18),
-runs/route-20_paths.txt (the worst paths of both grades),
-runs/route-20_reports.txt and runs/route-20-fast_reports.txt (report
-excerpts), runs/route-20_integration.txt (the integration figures of both
-grades) and runs/eco1.rst; the placement study of the fanout trees is in
-doc/flow.rst.
+The records are in runs/route.rst (route-21 and route-22, with the table
+against route-20), the report excerpts runs/route-22_reports.txt,
+runs/route-22-fast_reports.txt and runs/route-22-eco1_reports.txt, and
+runs/eco1.rst. Release 1.6's integration figures are in
+doc/integration.rst.
 
 Release history: release 1.1, commit 3bbe6d6, run route-11; release 1.2,
 commit 46b69d1, run route-15; release 1.3, commit bd8c410, run route-16
 (SIGNOFF PASS, setup +36.3 ps, hold +6.6 ps); release 1.4, commit f54d487, run
-route-18, with ECO 1 at commit 00d4e92 (SIGNOFF PASS on both, setup +36.3 ps,
-hold +8.8 ps, spare cells, post-CTS gap 25.9 ps and buffer runs open); route-19
-was release 1.5's first run (stages at 014a83d: SIGNOFF PASS on both grades,
-base setup +24.0 ps, 1.0 ps short).
+route-18, with ECO 1 at commit 00d4e92; release 1.5, commit 0827f07 with
+e140b41, run route-20 (SIGNOFF PASS on all four configurations, setup +66.3 and
++35.3 ps, base post-CTS gap 47.5 ps missed).
 
 ## Status
 
-Closed: the specification and interface with `STATUS.DRAINED` and both grades,
-integration notes and flow document for both grades, the review table; the
-bit-exact model; the full RTL at size, unchanged for the fast grade; the
-testbench with twelve runs and ECO 1's test patch; both SDCs with the core
-period from one variable; every flow stage from synthesis to the hand-off
-views for both grades; fanout trees by timing (the buffer-run row is gone);
-the setup repair at the tree stage; ECO 1's script on both grades; the four
-sign-off configurations, each with its locked limits, checked for the lock in
-CI. On route-20 every check of `signoff run` passed on `asrc` and
-`asrc_fast`; the own scripts for clock insertion and skew, floorplan and scan
-targets, SLVT share, scan shift, both four-state reset runs, stage margins,
-tie and macro input slews, buffer runs and spare cells passed on both grades.
+Closed: the specification and interface with `STATUS.DRAINED`, the window
+recheck, the ring guard and the acknowledged event crossing; integration notes
+and flow document for both grades; the review table; the bit-exact model; the
+full RTL at size, the same for both grades; the testbench with twelve runs and
+ECO 1's test patch; both SDCs with the core period from one variable; every
+flow stage from synthesis to the hand-off views for both grades; ECO 1's script
+on both grades; the four sign-off configurations, each with its locked limits,
+checked for the lock in CI. On route-22 every check of `signoff run` passed on
+all four configurations; the own scripts for clock
+insertion and skew, floorplan and scan targets, SLVT share, scan shift, both
+four-state reset runs, tie and macro input slews, buffer runs and spare cells
+passed on both grades, and the stage-margin script on the fast grade.
 
 Open, in `signoff/pending` with its figure:
 
-- RC correlation: 48.2% (base) and 48.8% (fast) of the nets over 20 um within
+- RC correlation: 47.7% (base) and 47.8% (fast) of the nets over 20 um within
   10% of extraction against 90%. The global route's lengths and layers alone
   put 93.7% within 10% (route-16); the spread lies in the extracted
   capacitance per um, which follows each wire's coupling and which no
   per-layer value carries (runs/rc_correlation.rst). Three different attempts
-  missed it. Its post-CTS part is met on the fast grade (18.0 ps) and missed
-  on the base (47.5 ps).
+  missed it. Its post-CTS part is met on both grades (10.2 and 7.6 ps).
+- Stage margins on the base grade: global route lost 12.1 ps against the
+  5 ps that its 30 ps margin allows, and the ECO stage, repairing to 30 ps,
+  lost 6.0 ps and left 24.0 ps against the 25 ps target. The margins are
+  route-19's; they were not generated again from route-22 and no layout has
+  been built with new ones (first miss on this netlist).
 
 Open, not in `signoff/pending` (no sign-off check under them):
 
-- The base grade's post-CTS slack lies 47.5 ps from sign-off's (route-20),
-  against 25 ps. Two attempts: route-19, with the ECO repairing to 25 ps, met
-  it (5.2 ps) and left setup 1.0 ps short of +25 ps; route-20, with the ECO at
-  30 ps, met setup (+66.3 ps) and the ECO's repair lifted the worst group,
-  the scheduler's order update, by 40 ps past what the tree predicted
-  (18.8 ps). The third attempt is the tree stage's target: its margin raised
-  by what its own hold repair costs (7 ps on route-20), so that the ECO finds
-  that group repaired. It has not been built.
-- `make signoff` fails on route-20 for the RC row and, at 0827f07, for the
-  fast ECO 1 configuration's workload name (fixed at e140b41, not rebuilt in
-  one `make signoff` since).
-- `signoff run --release` on route-20's build: `asrc` gave SIGNOFF FAIL
-  (29 passed; failed: faults), because the RC script's planted fault cannot be
-  judged while that script fails on the clean design, as on route-11 and
-  route-13; every other check passed and the record matched runs/signoff.csv.
-  `asrc_fast` gave SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt,
-  levels, faults), since its configuration plants no fault, and so did
-  `asrc_eco1` and `asrc_fast_eco1` (at e140b41): SIGNOFF PASS, 30 passed each.
-- flow/eco1.tcl's slew loop read 700.0 ps at `spare_26_flop_1/D` in each of
-  its six rounds on the base grade, while a fresh session on the ECO's
-  database reads 24.8 ps there; the loop put six spare buffers in a chain on
-  `eco1_status_level` where the fast grade took two, and it ends at its round
-  limit without failing. Sign-off judged the result (see the ECO 1 row); the
-  stale reading is not explained yet.
-- ECO 1's slacks against the grade's base: every register and macro slack
-  lies within 0.4 ps (base) and 1.1 ps (fast), but the output setup slack of
-  `m_valid` fell 18.7 ps (base) and 15.9 ps (fast) at SS, since the drain
-  flag's spare NAND2 loads `u_out.m_valid_q` about 12 um away. It keeps
-  154.6 and 96.2 ps; the 3 ps target is missed on that item (first attempt).
-- The integration notes give release 1.5's figures of both grades in one
-  table (route-20); their other sections still quote route-16's.
+- Base grade setup +24.0 ps against the +25 ps target and hold +3.0 ps against
+  +6.6 ps, both from release 1.5's targets; sign-off holds both at 0 and
+  passes. The worst setup path is the write counter update in `u_in`
+  (`u_in.word_select[29]` to `u_in.write_count[373]`), whose counters now also
+  feed the guard's lookups, and the worst hold path is the input port
+  `s_data[8]` to `u_in.word_data[8]`.
+- ECO 1's output setup slack of `m_valid` falls 14.2 ps (base) and 15.1 ps (fast) against the
+  3 ps that its target allows, since the drain flag's spare NAND2 loads
+  `u_out.m_valid_q`; it keeps 196.1 and 141.6 ps (missed on route-20 as well).
+- Cell area 10,499 um², 2.3% over route-18's, against 2%: the repairs add
+  about 1,400 cells (71,955 synthesized against 70,580).
+- Route-22 was not one `make signoff` at one commit (see above), and no
+  `signoff run --release` was made on it.
+- The integration notes give release 1.6's figures of both grades in one
+  table (route-22); their other sections still quote route-16's.
 - The planted faults of the own scripts are listed in the base grade's
   configuration only; the scripts are the same for both grades.
 
@@ -171,14 +163,18 @@ Known weaknesses:
   hangs on a clock tree so that none is an unclocked register.
 - Both grades keep the 25 ps sign-off target in their stage margins, so the
   fast grade's repair aims past its +10 ps bar.
-- Both grades' worst paths, the scheduler's order update, capture on an early
-  branch of the tree: `u_sched.order` is clocked 79 ps before
-  `u_sched.decide_stream` at SS.
+- flow/eco1.tcl's slew loop ends at its round limit without failing; on
+  route-20 it read a stale 700 ps in each round and chained six spare buffers.
+  On route-22 it ended inside its aim after three buffers on both grades.
+- The ring guard is checked by one case in `backpressure`, whose word errors
+  are a few LSB of the guarded job's samples and show only in the stream's
+  later words (doc/verification.rst).
 - `runs/signoff.csv` is renewed by both grades' `--record` in the same run,
   which read and write one file; a collision was not seen but is not ruled out.
-- Two sign-off runs beside two ECO 1 routers, or four sign-off runs, do not fit
-  the machine's 47 GB: route-19 lost the fast ECO 1 router, and route-20 the
-  fast grade's release run, to the kernel's memory killer.
+- Two sign-off runs beside two ECO 1 routers, or three sign-off runs with
+  their own scripts, do not fit the machine's 47 GB: route-19 lost the fast
+  ECO 1 router, route-20 the fast grade's release run, and route-22 a trim
+  router and the fast ECO 1 sign-off to the kernel's memory killer.
 - The exact clip levels of the FIR and half-band are not observable at the
   ports (doc/verification.rst).
 - The trunk's M7 is three times the minimum width, not double as planned,
@@ -197,8 +193,12 @@ because the netlist's registers could not be matched to the RTL. At that
 commit synthesis gives 70,590 cells with 8,652 um² of cell area, the macros
 cover 19,902 um², and 52% utilization gives a core of 247.54 by 222.48 um and a
 die of 251.86 by 226.80 um (57,121 um²), which the locked limits hold as the
-goal on `die_area_um2`. Later RTL changes come as ECOs, each a patch in `eco/`
-on a copy, so that the released RTL and testbench stay as they are.
+goal on `die_area_um2`. A change that spare cells can carry comes as an ECO, a
+patch in `eco/` on a copy, so that the released RTL and testbench stay as they
+are (ECO 1). The repairs of release 1.6 were too large for that and changed the
+RTL itself; the floorplan keeps the frozen outline as long as the first
+utilization stays within 0.5% of 52% (52.2% on release 1.6's 8,857 um² of
+synthesized cells).
 
 The block is flat, so there is no hierarchy to time flat.
 
@@ -222,8 +222,8 @@ as lock, because a run that judges nothing fails where no lock is found), the
 base grade's flow through global placement with its floorplan, scan and
 constraint checks, and `signoff run --early` on the placed database. The goals
 wait for the whole run, because the outline goal is measured on the layout.
-It took 11.4 minutes on a clean clone with an empty HOME at commit 4fb624e
-(16.4 minutes at 59fe8a1, beside route-20's routers).
+It took 6.9 minutes on a clean clone with an empty HOME at commit b060712,
+beside route-22's placement.
 
 `make signoff` builds both grades side by side from the checkout to GDS, their
 hand-off views and ECO 1 with its views, then, again side by side, runs
@@ -233,7 +233,7 @@ Each grade's output goes to `build/signoff_base.log` and
 verdict is FAIL or ERROR or an own script fails. `make GRADE=fast TARGET`
 makes any target below for the fast grade, in `build/fast/`. The stages run on
 4 threads and routing, trim, ECO and ECO 1 on 7, so that two pipelines fit the
-15 cores; on route-20 the two pipelines took 1 hour 49 minutes to their views.
+15 cores; on route-22 the base grade took 55 minutes to its views beside the fast grade.
 Only SIGNOFF PASS from the command, with every own script passing, signs the
 block off.
 

@@ -222,8 +222,8 @@ as lock, because a run that judges nothing fails where no lock is found), the
 base grade's flow through global placement with its floorplan, scan and
 constraint checks, and `signoff run --early` on the placed database. The goals
 wait for the whole run, because the outline goal is measured on the layout.
-It took 6.9 minutes on a clean clone with an empty HOME at commit b060712,
-beside route-22's placement.
+It passed in about 8 minutes on a clean clone with an empty HOME at commit
+f73edb1 (6.9 minutes at b060712).
 
 `make signoff` builds both grades side by side from the checkout to GDS, their
 hand-off views and ECO 1 with its views, then, again side by side, runs
